@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed by reading, with concrete cases worked through it, before
+the RTL was written. A second round of cases came later. Each row below gives
+the failing case, its severity, the fix that the specification now carries,
+and the test or run that covers it. Testbench runs are named by their
+``+test`` argument (see the testbench guide in ``tb/README.rst``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two positives in one level-2 row push children with y = 2y, 2y, 2y+8, 2y+8 twice, so a guard on list heads lets level-0 row 4y+36 overwrite row 4y while a later entry still needs it.
+     - serious
+     - Each list entry carries its level-2 ancestor row, which never decreases in either list. The ring guard works on ancestor rows.
+     - Run ``ordering``: two or more positives per level-2 row, children passing in reverse y order, ``det_tready`` low for long stretches, records compared in order with the model. Assertion in the scheduler that list ancestor rows never decrease.
+   * - R2
+     - The scan of level-2 row 100 starts with empty lists, so no guard trips and level-0 rows 436 to 451 overwrite rows 400 to 415 while the scan still needs them. A window being issued is also unprotected.
+     - serious
+     - One bound A, the oldest level-2 row with any work (scan row, every issued window until its children are pushed, both list heads). A write of level-k row r waits while r - ring(k) >= A x 2^(2-k).
+     - Runs ``workload`` and ``burst`` with a beat offered in every cycle, records compared. RTL assertions on the guard in the scheduler and decimator.
+   * - R3
+     - A decimator write and read-back win two banks in the middle of a straddling level-0 gather, so the window register takes the wrong words.
+     - serious
+     - A gather burst owns all four banks once issued. The decimator waits for the next free cycle.
+     - Runs ``workload`` and ``burst`` (full-rate source during straddling level-0 windows). RTL assertion that no issued gather read is displaced and that the gather latency is four cycles.
+   * - R4
+     - ``hresetn`` alone mid-stripe returns ``STRIPE_ROWS`` to its default under the running core. Back-to-back EN and threshold writes pass an idle check before the core's busy flag arrives.
+     - serious
+     - Every register access except ``ID`` and ``HSTATUS`` crosses by the handshake. The core holds the configuration, takes it at a stripe start and decides weight legality itself.
+     - Runs ``ahb_reset`` (``hresetn`` alone mid-stripe, records unchanged) and ``control`` (back-to-back EN and configuration writes around a stripe start).
+   * - R5
+     - ``core_rst_n`` asserts while a counter read waits for the acknowledge, so the bus hangs or returns stale data. A weight write during core reset is answered OKAY and lost.
+     - serious
+     - The ``hclk`` copy of the core reset makes such transfers end with ERROR, and a waiting transfer ends with ERROR when the core resets.
+     - Run ``core_reset``: the reset asserted in each cycle of a register read, a register write and a weight write, checking HRESP, HRDATA and the weight contents.
+   * - R6
+     - With a synchronizer on ``hresetn`` in ``hclk``, a write in the first cycle after reset is lost while HREADYOUT shows OKAY.
+     - serious
+     - ``hresetn`` is used directly as the synchronous reset of the ``hclk`` domain.
+     - Runs ``ahb_reset`` and ``core_reset``: a write and a read in the first cycle after each reset ends.
+   * - R7
+     - All work from one level-2 row must finish within the ring's 7,680 cycles, so ten or more positives in a row stall the input, and a paced source misses 96/LANES.
+     - serious
+     - Windows issue word by word as level-2 row y+7 is written. The rate is defined with a source that offers a beat in every cycle, in steady state.
+     - Run ``workload``: ``cycles_per_kpixel`` with positives at random at the stated rates, checked by the goal ``pixel_interval_lanes``.
+   * - R8
+     - The last window row's scan runs 2,601 cycles after a stripe ends, while row 0 of the next stripe takes the slot of row 2124.
+     - minor
+     - A ``pix_tuser`` beat waits until the previous stripe's work is done and its end-of-stripe record is queued. Slots restart at 0.
+     - Runs ``random`` (stripes back to back with different ``STRIPE_ROWS`` and positives in the last window row).
+   * - R9
+     - At 16 lanes the block carries 18.9 frames/s of 4K, not 30.
+     - minor
+     - ``LANES`` is 32. The specification states that only 32 meets the frame rate.
+     - The workload's ``lanes`` figure and the goal ``bench_lanes``.
+   * - R10
+     - Only M6 crosses a bank east-west, and a 256-bit weight-write bus crossed bank 1.
+     - minor
+     - M6 straps stay sparse over banks. The write assembly register sits beside the weight bank, and 32-bit words cross the clock domains.
+     - Global-route congestion map over banks 1, W and 2 in the first full pass (not run yet).
+   * - R11
+     - SRAM inputs miss their 50 ps hold at the fast corner by about 17 ps on a balanced tree.
+     - minor
+     - SRAM clock pins are clocked about 40 ps early, and the channels keep room for hold buffers.
+     - Fast-corner hold slack at the SRAM pins in the first full pass (not run yet).
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``core_rst_n`` alone after row 999 of a stripe, with the source keeping its place, makes the block take the rest as rows 0 to 1159. The scan then waits for rows that the held ``pix_tuser`` keeps out, and ``pix_tready`` stays low for good. An early ``pix_tuser`` does the same.
+     - serious
+     - After reset or enable, beats are discarded until ``pix_tuser``. An early ``pix_tuser`` ends the stripe: only windows with complete data are evaluated, the lists drain, the end-of-stripe record is sent, and the beat opens the next stripe.
+     - Runs ``malformed`` (stray ``pix_tuser``, beats before the first ``pix_tuser``) and ``core_reset`` (reset mid-stripe with the source continuing).
+   * - S2
+     - ``core_rst_n`` falling just before a clock edge changes the reset input of synchronous-reset flops inside their setup window, and the gated port handshakes fall in mid-cycle.
+     - serious
+     - The reset synchronizer synchronizes assertion as well as release, and only its registered output resets the core and gates the ports. The minimum reset length includes the added cycles.
+     - Sign-off crossings check on the reset scheme. Runs ``core_reset`` and ``both_resets`` assert the reset at random phases.
+   * - S3
+     - After ``core_rst_n`` alone, software reads back the configuration it wrote while the core runs on defaults, or on stale values, depending on the RTL.
+     - serious
+     - The configuration lives in ``core_clk``, is reset by ``core_rst_n`` to its reset values, and is read back from there, so software sees what the core uses.
+     - Run ``core_reset``: register values read back after the reset.
+   * - S4
+     - ``hresetn`` drives synchronous-reset flops in ``hclk`` directly but is not timed, so its release can land in different cycles at different flops.
+     - serious
+     - ``hresetn`` is constrained as an ``hclk`` input with the AHB budget and its release is checked for setup and hold at every corner.
+     - Sign-off timing of the ``func`` mode at the slow and fast corners, and the ``sdc`` check.
+   * - S5
+     - ``hresetn`` alone after three of eight weight parts leaves a write count of three, so every later word commits three writes early, with no error.
+     - serious
+     - Parts are placed by address. A write to part 7 commits only when parts 0 to 6 of the same word have been written, else it ends with ERROR. The record is cleared by a commit and by either reset.
+     - Runs ``ahb_reset`` (reset during a weight load, reload from part 0) and ``protocol`` (part 7 alone, interleaved words, parts in any order).

@@ -1,0 +1,351 @@
+Pyramid cascade detector: specification
+========================================
+
+``pcd_top`` is a pyramid cascade detector, placed as one flat hard macro on
+ASAP7 and clocked at 1.1 GHz. It sits between the image signal processor and
+the video encoder of a surveillance camera SoC. The image processor sends each
+4K frame as seven 640-pixel vertical stripes with 32 pixels of overlap, as an
+8-bit luma row stream. The block builds two coarser pyramid levels, scans every
+8x8 window of the coarsest level with a small network, and refines each
+positive window through the finer levels. Level-0 positives leave the block as
+64-bit detection records.
+
+What is seen at the ports and registers is given in the interface guide
+(*Pyramid cascade detector: interface*). This document is the design plan
+behind it: the data flow, the units and their pipelines, the floorplan, the
+clocking and the budgets that the implementation is held to.
+
+Pyramid and row store
+---------------------
+
+A stripe is 640 pixels wide and ``STRIPE_ROWS`` rows high. Level 1 is 320
+pixels wide and level 2 is 160. Each pixel of level k+1 is the rounded mean of
+a 2x2 block of level k::
+
+    p[k+1][y][x] = (p[k][2y][2x] + p[k][2y][2x+1] + p[k][2y+1][2x] + p[k][2y+1][2x+1] + 2) >> 2
+
+A row-store word holds 32 pixels (256 bits, leftmost pixel in bits 7:0), so a
+row is 20, 10 or 5 words at levels 0, 1 and 2.
+
+Row r of every level is kept in bank r mod 4. Each level keeps a ring of its
+most recent rows in each bank:
+
+=====  ======  =====  ============  ==========  ====  ====================
+level  words   slots  rows in ring  base        end   address
+=====  ======  =====  ============  ==========  ====  ====================
+0      20      9      36            0           179   0 + (r/4 mod 9) x 20 + w
+1      10      5      20            180         229   180 + (r/4 mod 5) x 10 + w
+2      5       3      12            230         244   230 + (r/4 mod 3) x 5 + w
+=====  ======  =====  ============  ==========  ====  ====================
+
+The ring depths follow from the windows that can still be pending. A level-2
+window that starts at level-2 row y reads rows y to y+7. Its children read
+level-1 rows 2y to 2y+15, and their children read level-0 rows 4y to 4y+31.
+With the scan at row A, the rings must therefore hold level-2 rows A to A+7
+(8 of 12), level-1 rows 2A to 2A+15 (16 of 20) and level-0 rows 4A to 4A+31
+(32 of 36). The spare 4 level-0 rows let the input run ahead of the scan by
+one level-2 row.
+
+Decimator
+~~~~~~~~~
+
+The decimator packs eight 4-pixel beats into a level-0 word and writes it. On
+an odd level-0 row it also reads back the same word of the even row above from
+the row store and averages the pair, which gives half a level-1 word (16
+pixels). Two halves make a level-1 word. Level 2 is made the same way from
+level-1 rows, so no line buffer is needed. For each level-0 word the decimator
+needs at most three writes (levels 0, 1 and 2) and two read-backs, and at one
+beat per cycle it has eight cycles for them.
+
+A level-2 word w of level-2 row n is written when level-0 word 4w+3 of level-0
+row 4n+3 is complete. Level-2 progress (complete rows, and words of the next
+row) is what the scan waits on.
+
+Ring guard
+~~~~~~~~~~
+
+Let A be the oldest level-2 row that still has work:
+
+* the scan row, until its last window retires,
+* the level-2 ancestor row of every issued window, until its children are
+  pushed or its record is queued,
+* the ancestor rows at the heads of both candidate lists.
+
+A write of level-k row r is held, with ``pix_tready`` low, while::
+
+    r - ring(k) >= A x 2^(2-k)        ring(k) = 36, 20, 12 for k = 0, 1, 2
+
+Candidate y is not ordered within a list (two positives in one level-2 row push
+2y, 2y, 2y+8, 2y+8 twice), so the guard works on ancestor rows, which never
+decrease in either list. The guard also protects finer rows that a coarser
+pending window can still reach, which a guard on list heads alone would not.
+
+Bank access
+~~~~~~~~~~~
+
+Each bank is a single-port fakeram7_256x256. The gather network and the
+decimator share it. A gather burst (two cycles, or four for a window that
+straddles two words) owns all four banks once it is issued, and the gather
+pipeline never stalls. The decimator holds its pending write and read-back and
+takes the next cycle in which the bank is free. A bank read returns its data in
+the cycle after the address is registered.
+
+Windows and the gather network
+------------------------------
+
+A window is 8x8 pixels at (x, y) of one level, with x at most width - 8 and y
+at most height - 8. Its rows y to y+7 lie in banks (y+i) mod 4, two rows in
+each bank. Its pixels x to x+7 lie in word x/32, or in words x/32 and x/32+1
+when x mod 32 is more than 24.
+
+Each bank has its own gather pipeline:
+
+=====  =================  =========================================================
+cycle  stage              action
+=====  =================  =========================================================
+0      address register   bank address of the row and word
+1      SRAM access        the bank reads the word
+2      capture            the word is registered at the bank's pin face
+3      shift              a two-word byte shifter (five mux levels) selects pixels x mod 32 to x mod 32 + 7
+4      transport          the 64 selected bits are written to the window register row
+=====  =================  =========================================================
+
+The gather latency is therefore exactly four cycles from the bank address
+register to the window register. For a straddling window the bank reads the
+left word and then the right word of each row, and the shifter combines the
+captured left word with the right word. The four-cycle latency is measured from
+the address of the word that completes the row, and an assertion in the RTL
+holds it.
+
+The window register has two 512-bit buffers, one window each, so that the
+gather of the next window overlaps the computation of the current one. Bank b
+writes rows i and i+4, with i = (b - y) mod 4 (row steering by y mod 4).
+Within a buffer, pixel (row, column) is in bits 64 x row + 8 x column + 7 down
+to 64 x row + 8 x column, which is raster order: network input i is bits
+8i+7 to 8i.
+
+Networks and the dot-product array
+----------------------------------
+
+=======  ===========  ===============  =====
+level    network      weight words     base
+=======  ===========  ===============  =====
+2        64-8-1       16 + 1 = 17      0
+1        64-16-16-1   32 + 8 + 1 = 41  17
+0        64-32-16-1   64 + 16 + 1 = 81 58
+=======  ===========  ===============  =====
+
+Products are an unsigned 8-bit activation times a signed 8-bit weight, summed
+to a signed 32-bit value. There are no biases. A hidden neuron applies ReLU,
+then a right shift by its layer's ``SHIFT`` field that rounds half up, then
+saturation to 0..255::
+
+    h = min(255, (max(0, sum) + 2^(s-1)) >> s)     for s >= 1
+    h = min(255, max(0, sum))                      for s = 0
+
+The output neuron's sum is the score. A window is positive when
+score >= threshold of its level, compared as signed 32-bit values.
+
+Weight word layout
+~~~~~~~~~~~~~~~~~~
+
+A weight word holds 32 signed weights. Weight j is in bits 8j+7 to 8j and
+multiplies lane j's activation. Words of one network are consecutive from its
+base, layer by layer:
+
+* 64-input layers: two words per neuron, neuron n at words 2n (inputs 0 to 31)
+  and 2n+1 (inputs 32 to 63).
+* 32-input layer (level 0, second layer): one word per neuron.
+* 16-input hidden layer (level 1, second layer): two neurons per word, neuron
+  2m in weights 0 to 15 and neuron 2m+1 in weights 16 to 31 of word m.
+* Output layers: one word. The 16 inputs of levels 1 and 0 use weights 0 to
+  15, the 8 inputs of level 2 use weights 0 to 7, and the other weights of the
+  word are not used.
+
+In a 16-input layer both halves of the array see the same 16 activations, and
+the adder tree delivers the two half sums. Words 139 to 255 are not used by the
+networks but can be written and read.
+
+Array pipeline
+~~~~~~~~~~~~~~
+
+``LANES`` = 32 lanes each multiply one activation by one weight. One weight word
+is read per cycle, so a level-2 window takes 17 array cycles, a level-1 window
+41 and a level-0 window 81. Lane enables for the 8-, 16- and 32-input layers
+are registered per lane group.
+
+=======================  ======  =================================================
+stage                    cycles  contents
+=======================  ======  =================================================
+weight address           1       weight bank address register
+weight read              1       SRAM access
+weight register          1       256-bit register at the weight bank's pin face
+multiply                 2       partial-product reduction, then final add
+adder tree               3       32 to 8, 8 to 2, 2 to 1 (half sums kept)
+accumulate               1       sum over the two words of a 64-input neuron
+activation               1       ReLU, rounding shift, saturation
+=======================  ======  =================================================
+
+A hidden layer's outputs must all be in its activation buffer before the next
+layer of that window starts, which is about ten cycles after its last word. The
+array therefore holds two windows in flight, each in a context of its own with
+its own activation buffers, and in each cycle issues the next word of the older
+context that is ready, else of the younger. Results leave the array in the
+order in which windows were started.
+
+Scheduling
+----------
+
+The level scheduler issues windows, owns bank grants for gather bursts and the
+input stall, and retires results.
+
+Window issue priority is the level-0 list, then the level-1 list, then the
+level-2 scan. A window is issued only when a window buffer and an array
+context are free and the scheduler holds a credit for every result that the
+window can make: four free entries of the next list for a level-2 or level-1
+window, or one free entry of the 4-entry detection output FIFO for a level-0
+window. Only the input skid buffer and the detection output see back-pressure,
+so there is no global stall net.
+
+The level-2 scan visits windows in raster order. Window (x, y) is issued as
+soon as the level-2 words of row y+7 that it covers are written, so the scan
+follows the decimator word by word.
+
+A positive window (x, y) of level k pushes its four children at level k-1 in
+this order: (2x, 2y), (2x+8, 2y), (2x, 2y+8), (2x+8, 2y+8). Each list entry
+carries the child's x, y and the row of its level-2 ancestor. Level-0 positives
+become detection records. Because every list is a FIFO, because level-2
+windows issue in raster order, and because results of one level retire in
+issue order, the records of a stripe leave in a fixed order: by the raster
+order of the level-2 ancestor, then by the level-1 child, then by the level-0
+child. The order does not depend on timing.
+
+Stripe boundaries
+~~~~~~~~~~~~~~~~~
+
+A stripe's input ends after ``STRIPE_ROWS`` rows, at an early ``pix_tuser``,
+or when ``CTRL.EN`` is cleared. The scan then evaluates every window whose data
+is complete and no other, the lists drain, and the end-of-stripe record is
+queued after the stripe's last detection. A beat with ``pix_tuser`` is held
+until all of this has happened. Ring slots then restart at 0. At a full stripe
+this costs about 2,600 cycles for the last level-2 window row, out of 4.15
+million.
+
+Throughput budget
+-----------------
+
+The rate is measured with the source offering a beat in every cycle and
+``det_tready`` high, in steady state. Per input pixel at 32 lanes:
+
+=======================  =====================================  ============
+work                     count per level-2 row (2,560 pixels)   cycles/pixel
+=======================  =====================================  ============
+level-2 windows, 17      153                                    1.02
+level-1 windows, 41      153 x 4% x 4 = 24.5                    0.39
+level-0 windows, 81      24.5 x 25% x 4 = 24.5                  0.77
+total                                                           2.18
+=======================  =====================================  ============
+
+The requirement is 96/``LANES`` = 3 cycles per pixel, which leaves 27% for
+layer drains that the second context does not hide, straddling reads and
+bank conflicts. At 16 lanes every figure above doubles and the block carries
+183 Mpixel/s, or 18.9 frames/s of 4K, so only 32 lanes meets 4K at 30
+frames/s (7 x 640 x 2160 x 30 = 290.3 Mpixel/s, which needs at least 25.3
+lanes at 1.1 GHz). ``LANES`` = 16 is the only other value that the 32-weight
+word fits.
+
+The rings give four level-0 rows of slack, 7,680 cycles at the target rate.
+All the work spawned by one level-2 row, 2,601 + 488N cycles for N
+positives (four level-1 windows and, at a quarter passing, four level-0
+windows each), must fit in that time, so a row with 11 or more positives
+stalls the input. A source that offers a beat in every cycle makes that time up
+afterwards.
+
+Clocks, resets and the crossing
+-------------------------------
+
+``core_clk`` (909 ps) clocks everything except the AHB subordinate, which runs
+on ``hclk`` (2.5 ns). The clocks are asynchronous to each other.
+
+Every register access except ``ID`` and ``HSTATUS`` crosses into ``core_clk``
+by one request and acknowledge handshake of toggles through two-stage
+synchronizers, 32 bits at a time, with the address and data held in the
+``hclk`` domain and the read data and response held in the ``core_clk`` domain
+until the other side has taken them. Configuration, counters, ``CTRL.EN`` and
+the weight write assembly register all live in ``core_clk``. The core keeps
+the active thresholds, shifts and ``STRIPE_ROWS`` apart from the values that
+software writes, and takes the written values at the next stripe start.
+
+``hresetn`` is released on ``hclk`` by the SoC, as AMBA requires, and is used
+directly as the synchronous reset of the ``hclk`` domain, so that the first
+transfer after reset is taken. It is timed as an ``hclk`` input with the AHB
+budget. ``core_rst_n`` is asynchronous. A two-stage synchronizer in
+``core_clk`` synchronizes both its assertion and its release, and only that
+registered copy resets the core and gates its ports. Each reset also reaches
+the other domain through a two-stage synchronizer, which resets that side of
+the handshake. Apart from the reset synchronizers all flops use a synchronous
+reset or none, so every one is a scan flop. ``test_mode`` bypasses the reset
+synchronizers.
+
+Test
+----
+
+The block has full scan with 16 chains, none of which mixes clock domains, on
+ASAP7 SDFH flops, which have only QN, so the chains invert. Clock gates are ICG
+wrappers in the RTL whose test enable is ``scan_en``. In shift mode every SRAM's
+``ce_in`` is held low by ``scan_en``.
+
+Vt plan
+-------
+
+LVT is the base Vt, flops and clock buffers included. SLVT is placed only by a
+slack-driven swap after each repair, and a flow script counts it against the
+cap of 25% of standard-cell instances (fill, tap and decap excluded). RVT is
+used where slack allows, for leakage.
+
+Floorplan
+---------
+
+The outline is a 3:1 rectangle with the long side east-west, sized for 46%
+starting utilization (cells and macros over the core). The plan's estimate of
+about 50,000 cells at 0.14 um2 and 14,670 um2 of macros gives about
+375 x 125 um. The banks (33 x 84 um) stand upright in one row, flush with the
+south edge. Their pins are all on one 84 um edge (M4), so pairs face each
+other across a gather channel.
+
+=====================  ===================================================
+x (um), west to east   content
+=====================  ===================================================
+0-28                   west strip: AHB, register file, crossing, clock, reset and scan pins
+28-61                  bank 0, pins east
+61-89                  channel G01: address, capture and shifter logic of banks 0 and 1
+89-122                 bank 1, pins west
+124-157                weight bank, pins east, back to back with bank 1
+157-279                spine: weight register, lanes, adder tree, window register, scheduler, compare, detection output at the south edge; the two list banks against bank 2's back, pins west
+279-312                bank 2, pins east
+312-340                channel G23
+340-373                bank 3, pins west
+=====================  ===================================================
+
+The north band above the banks (about 41 um) holds the input port and the
+decimator under the ``pix_`` pins. Each channel sends 128 bits of shifted window
+data to the spine. The banks block M1 to M4, and M5 and M7 run north-south, so
+M6 is the only east-west layer over them (about 1,300 tracks over 84 um), and
+power straps on M6 stay sparse there. The weight register and the write
+assembly register sit at the weight bank's pins, so no 256-bit bus crosses a
+bank.
+
+Every SRAM input needs 50 ps of hold in its typical-only view, which a flop at
+the fast corner misses by about 17 ps on a balanced tree. The SRAM clock pins
+are therefore clocked about 40 ps early, and the channels keep room for hold
+buffers where that is not enough.
+
+Power
+-----
+
+M1 and M2 follow the rows. Straps run on M5 and M6, on M5 over the banks to
+reach their M4 pins. M8 and M9 carry the top straps, which are the block's
+supply pins. Signals use M1 to M7 only. The static drop limit is 2.5% per rail,
+computed with 6 mW for each 256x256 bank and 1.5 mW for each 256x32 bank. When
+the macro is placed in a hierarchy, that limit is shared with the levels above,
+since their drops add.
