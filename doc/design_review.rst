@@ -5,7 +5,7 @@ The plan was reviewed by reading, with concrete cases worked through it, before
 the RTL was written. A second round of cases came later. Each row below gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Testbench runs are named by their
-``+test`` argument (see the testbench guide in ``tb/README.rst``).
+``+test`` argument (see *Pyramid cascade detector testbench*).
 
 First round
 -----------
@@ -62,8 +62,8 @@ First round
    * - R9
      - At 16 lanes the block carries 18.9 frames/s of 4K, not 30.
      - minor
-     - ``LANES`` is 32. The specification states that only 32 meets the frame rate.
-     - The workload's ``lanes`` figure and the goal ``bench_lanes``.
+     - The specification states that only 32 lanes meets the frame rate. After the first synthesis (64,732 cells at 32 lanes, 54,104 at 16) the block is built with 16 lanes, the count nearer the planned 50,000, so it carries 18.9 frames/s of 4K.
+     - The workload's ``lanes`` figure and the goals ``bench_lanes`` and ``pixel_interval_lanes``.
    * - R10
      - Only M6 crosses a bank east-west, and a 256-bit weight-write bus crossed bank 1.
      - minor

@@ -72,10 +72,17 @@ Within a stripe, rows are counted by beats:
 * Clearing ``CTRL.EN`` inside a stripe ends its input at once. ``pix_tready``
   stays low from then on until ``CTRL.EN`` is set again.
 
+A late ``pix_tlast`` therefore counts two row errors: the 160th beat lacks it,
+and the next row ends short. ``pix_tlast`` on a discarded beat is ignored.
+
+``pix_tready`` can depend on ``pix_tuser`` in the same cycle, since a beat with
+``pix_tuser`` is held at the port until the block can open its stripe.
+
 When a stripe's input ends early, the block evaluates exactly the level-2
 windows whose data is complete and nothing else. A level-2 word w of level-2
 row n is complete when beats 0 to 32w+31 of level-0 row 4n+3 of the stripe have
-been received (level-0 rows 4n to 4n+2 being complete). A window (x, y) is
+been received (level-0 rows 4n to 4n+2 being complete), zero pixels that
+complete a short row counting as received. A window (x, y) is
 evaluated when the level-2 words of rows y to y+7 that cover pixels x to x+7
 are complete. Every descendant of an evaluated window has its data.
 
@@ -143,7 +150,7 @@ offset   name              type  reset          contents
 0x0004   ``HSTATUS``       RO    see text       bit 0: ``core_rst_n`` is asserted (as seen in ``hclk``)
 0x0008   ``CTRL``          RW    0              bit 0 ``EN``; bit 1 ``CLEAR``, write 1 to clear the counters and ``STATUS.ROW_ERROR`` (reads 0)
 0x000C   ``STATUS``        RO    0              bit 0 ``BUSY``: a stripe is open or has work left; bit 1 ``ROW_ERROR``: a row error since the last clear
-0x0010   ``LANES``         RO    32             number of lanes
+0x0010   ``LANES``         RO    16             number of lanes
 0x0020   ``STRIPE_ROWS``   RW    2160           bits 11:0, rows per stripe
 0x0024   ``SHIFT``         RW    0              4:0 level 2 hidden; 9:5 level 1 first hidden; 14:10 level 1 second hidden; 19:15 level 0 first hidden; 24:20 level 0 second hidden
 0x0028   ``THRESH_L2``     RW    0              level-2 threshold, signed
@@ -164,7 +171,8 @@ offset   name              type  reset          contents
 
 Unused bits read as 0 and are ignored on writes. Other addresses below 0x2000
 read as 0, and writes to them, and to read-only registers, are ignored. The
-counters are 32 bits and wrap. All registers except ``ID`` and ``HSTATUS`` live
+counters are 32 bits and wrap. ``CTRL.CLEAR`` acts one ``core_clk`` cycle
+after the write, and events in that cycle are not counted. All registers except ``ID`` and ``HSTATUS`` live
 in the ``core_clk`` domain, are reset by ``core_rst_n`` alone, and are read from
 there.
 
@@ -204,7 +212,8 @@ since the last commit. Otherwise the part-7 write ends with ERROR and nothing is
 committed. A write to a word other than the one whose parts are being
 collected discards the parts collected so far and starts again with itself.
 The record of collected parts is cleared by a commit, by ``core_rst_n`` and by
-``hresetn``. The order of parts 0 to 6 is free.
+``hresetn``. A failed part-7 write, a weight read and a refused access leave it
+as it is. The order of parts 0 to 6 is free.
 
 A read returns the part of the word as it is in the bank. The bank contents
 are kept through either reset.
@@ -276,7 +285,7 @@ and the request and acknowledge flops of the handshake.
 detection output, the input port and the counters, sets ``CTRL.EN`` to 0 and
 returns ``STRIPE_ROWS``, ``SHIFT`` and the thresholds to their reset values. The
 weight bank keeps its contents. ``pix_tready`` and ``det_tvalid`` are low from
-at most two ``core_clk`` cycles after ``core_rst_n`` falls until after it rises,
+at most three ``core_clk`` cycles after ``core_rst_n`` falls until after it rises,
 and a record that was offered and not taken is lost. ``HSTATUS`` bit 0 is 1
 while the ``hclk`` side sees the reset, and register transfers then end with
 ERROR.

@@ -169,29 +169,35 @@ networks but can be written and read.
 Array pipeline
 ~~~~~~~~~~~~~~
 
-``LANES`` = 32 lanes each multiply one activation by one weight. One weight word
-is read per cycle, so a level-2 window takes 17 array cycles, a level-1 window
-41 and a level-0 window 81. Lane enables for the 8-, 16- and 32-input layers
-are registered per lane group.
+The array has ``LANES`` lanes, each multiplying one activation by one weight.
+One weight word is read per cycle. With 32 lanes a word is used in one pass, so
+a level-2 window takes 17 array cycles, a level-1 window 41 and a level-0 window
+81. With 16 lanes, the value this block is built with (see Size), each word
+takes two passes, and the windows take 33, 81 and 161 cycles. Lane enables for
+the 8-, 16- and 32-input layers are registered per lane group.
 
 =======================  ======  =================================================
-stage                    cycles  contents
+stage                    edge    contents
 =======================  ======  =================================================
 weight address           1       weight bank address register
-weight read              1       SRAM access
-weight register          1       256-bit register at the weight bank's pin face
-multiply                 2       partial-product reduction, then final add
-adder tree               3       32 to 8, 8 to 2, 2 to 1 (half sums kept)
-accumulate               1       sum over the two words of a 64-input neuron
-activation               1       ReLU, rounding shift, saturation
+weight read              2       SRAM access
+weight register          3       256-bit register at the weight bank's pin face, and the activation operand register
+multiply                 4-5     two 4x8 partial products, then their sum
+adder tree               6-8     to 8, to 2 (half sums), to 1 (half sums kept)
+accumulate               9       one accumulator for each context
+activation               10      ReLU, rounding shift, saturation; the score is registered here
+buffer write             11      the activation buffer of the context
 =======================  ======  =================================================
 
 A hidden layer's outputs must all be in its activation buffer before the next
-layer of that window starts, which is about ten cycles after its last word. The
-array therefore holds two windows in flight, each in a context of its own with
-its own activation buffers, and in each cycle issues the next word of the older
-context that is ready, else of the younger. Results leave the array in the
-order in which windows were started.
+layer of that window starts, so a context waits ten cycles between a layer's
+last word and the next layer's first word. The array therefore holds two
+windows in flight, each in a context of its own with its own accumulator and
+activation buffers, and in each cycle issues the next word of the older context
+that is ready, else of the younger. The younger context may not issue its
+output word before the older one has, so results leave the array in the order
+in which windows were started. A window buffer is released as soon as its last
+chunk of pixels is in the operand register.
 
 Scheduling
 ----------
@@ -235,31 +241,49 @@ Throughput budget
 -----------------
 
 The rate is measured with the source offering a beat in every cycle and
-``det_tready`` high, in steady state. Per input pixel at 32 lanes:
+``det_tready`` high, in steady state. The requirement is one pixel every
+96/``LANES`` cycles. Per input pixel, with 4% of level-2 windows positive and a
+quarter of level-1 windows passing:
 
-=======================  =====================================  ============
-work                     count per level-2 row (2,560 pixels)   cycles/pixel
-=======================  =====================================  ============
-level-2 windows, 17      153                                    1.02
-level-1 windows, 41      153 x 4% x 4 = 24.5                    0.39
-level-0 windows, 81      24.5 x 25% x 4 = 24.5                  0.77
-total                                                           2.18
-=======================  =====================================  ============
+=======================  ============================  ==================  ==================
+work                     count per level-2 row         cycles/pixel at 32  cycles/pixel at 16
+=======================  ============================  ==================  ==================
+level-2 windows          153                           1.02 (17 each)      1.97 (33 each)
+level-1 windows          153 x 4% x 4 = 24.5           0.39 (41 each)      0.78 (81 each)
+level-0 windows          24.5 x 25% x 4 = 24.5         0.77 (81 each)      1.54 (161 each)
+total                                                  2.18 of 3           4.29 of 6
+=======================  ============================  ==================  ==================
 
-The requirement is 96/``LANES`` = 3 cycles per pixel, which leaves 27% for
-layer drains that the second context does not hide, straddling reads and
-bank conflicts. At 16 lanes every figure above doubles and the block carries
-183 Mpixel/s, or 18.9 frames/s of 4K, so only 32 lanes meets 4K at 30
-frames/s (7 x 640 x 2160 x 30 = 290.3 Mpixel/s, which needs at least 25.3
-lanes at 1.1 GHz). ``LANES`` = 16 is the only other value that the 32-weight
-word fits.
+A level-2 row of windows is 2,560 input pixels. The remaining 27% (32 lanes)
+or 28% (16 lanes) covers the layer drains that the second context does not
+hide, straddling reads and bank conflicts.
 
-The rings give four level-0 rows of slack, 7,680 cycles at the target rate.
-All the work spawned by one level-2 row, 2,601 + 488N cycles for N
-positives (four level-1 windows and, at a quarter passing, four level-0
-windows each), must fit in that time, so a row with 11 or more positives
-stalls the input. A source that offers a beat in every cycle makes that time up
-afterwards.
+4K at 30 frames/s is 7 x 640 x 2160 x 30 = 290.3 Mpixel/s, which needs at least
+25.3 lanes at 1.1 GHz. At 32 lanes the block carries 367 Mpixel/s at the
+required rate. At 16 lanes it carries 183 Mpixel/s, or 18.9 frames/s of 4K.
+``LANES`` = 16 and 32 are the only values that the 32-weight word fits.
+
+The rings give four level-0 rows of slack, 2,560 pixels, which is 7,680
+cycles at 3 cycles per pixel or 15,360 at 6. All the work spawned by one
+level-2 row must fit in that time. At 16 lanes that is 5,049 + 968N cycles for
+N positives (four level-1 windows and, at a quarter passing, four level-0
+windows each), so a row with 11 or more positives stalls the input. A source
+that offers a beat in every cycle makes that time up afterwards.
+
+Size
+----
+
+The plan estimated about 50,000 standard cells at 32 lanes. The first
+synthesis of the full RTL (the flow's Yosys step, hierarchy kept, before scan
+insertion) gave 64,732 cells at ``LANES`` = 32 and 54,104 cells at
+``LANES`` = 16. The block is built with ``LANES`` = 16, the value whose count
+lies nearer the plan's 50,000 cells. The remaining 8% over the plan comes from
+the flop-heavy units that do not scale with the lanes: the four gather
+pipelines with their capture and shifter registers, the two 512-bit window
+buffers, the 256-bit weight and write assembly registers, and the 32-bit
+counters and handshake registers, about 9,100 flops in all at 32 lanes. At 16
+lanes the block meets its rate of 6 cycles per pixel but carries 18.9 frames/s
+of 4K, not 30.
 
 Clocks, resets and the crossing
 -------------------------------
@@ -282,8 +306,19 @@ transfer after reset is taken. It is timed as an ``hclk`` input with the AHB
 budget. ``core_rst_n`` is asynchronous. A two-stage synchronizer in
 ``core_clk`` synchronizes both its assertion and its release, and only that
 registered copy resets the core and gates its ports. Each reset also reaches
-the other domain through a two-stage synchronizer, which resets that side of
-the handshake. Apart from the reset synchronizers all flops use a synchronous
+the other domain through a two-stage synchronizer.
+
+The handshake must stay in step through a reset of either side. A core reset
+never forces the acknowledge toggle to a fixed value, because a forced toggle
+can look like an answer on the ``hclk`` side before that side sees the reset.
+Instead the core answers every pending request with ERROR while it is in
+reset, and the ``hclk`` side ends a waiting transfer with ERROR when its copy
+of the core reset asserts. ``hresetn`` clears the core's request synchronizer
+and acknowledge toggle through the core copy of ``hresetn``, and clears the
+request toggle only after ``hresetn`` has been low for three ``hclk`` edges, by
+which time the core side is already in reset. Both toggles are then 0 when
+``hresetn`` rises, so a transfer in the first cycle is taken. The minimum reset
+length of 8 cycles of each clock covers these steps. Apart from the reset synchronizers all flops use a synchronous
 reset or none, so every one is a scan flop. ``test_mode`` bypasses the reset
 synchronizers.
 

@@ -59,9 +59,13 @@ module pcd_decimator (
   assign word_complete = beat_valid & (beat_column[2:0] == 3'd7);
   assign beat_ready    = (beat_column[2:0] != 3'd7) | (phase == PHASE_IDLE);
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_column[2:0] != 3'd7) begin
-      assembly[32*beat_column[2:0] +: 32] <= beat_data;
+  // Decode the beat slot explicitly, because Yosys with the slang front end
+  // dropped all but slot 0 of a variable part-select write here.
+  for (genvar slot = 0; slot < 7; slot++) begin : g_assembly
+    always_ff @(posedge clk) begin
+      if (beat_valid && beat_column[2:0] == 3'(slot)) begin
+        assembly[32*slot +: 32] <= beat_data;
+      end
     end
   end
 

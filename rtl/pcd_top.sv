@@ -1,7 +1,7 @@
 // Pyramid cascade detector
 
 module pcd_top #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   // Clocks and resets
   input  logic        core_clk,
@@ -51,6 +51,36 @@ module pcd_top #(
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_n)
+  );
+
+  // Per-group copies of the core reset
+  logic reg_rst_n;
+  logic frontend_rst_n;
+  logic compute_rst_n;
+  logic control_rst_n;
+
+  pcd_reset_pipe u_reg_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reg_rst_n)
+  );
+
+  pcd_reset_pipe u_frontend_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (frontend_rst_n)
+  );
+
+  pcd_reset_pipe u_compute_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (compute_rst_n)
+  );
+
+  pcd_reset_pipe u_control_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (control_rst_n)
   );
 
   pcd_reset_sync u_hreset_core_sync (
@@ -125,7 +155,7 @@ module pcd_top #(
     .LANES (LANES)
   ) u_reg_core (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (reg_rst_n),
     .hreset_core_n      (hreset_core_n),
     .scan_en            (scan_en),
     .request_toggle     (request_toggle),
@@ -176,7 +206,7 @@ module pcd_top #(
 
   pcd_frontend u_frontend (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (frontend_rst_n),
     .scan_en         (scan_en),
     .pix_tdata       (pix_tdata),
     .pix_tvalid      (pix_tvalid),
@@ -220,7 +250,7 @@ module pcd_top #(
     .LANES (LANES)
   ) u_compute (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (compute_rst_n),
     .scan_en      (scan_en),
     .start_valid  (start_valid),
     .start_level  (start_level),
@@ -244,7 +274,7 @@ module pcd_top #(
   // Scheduler, lists and detection output
   pcd_control u_control (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (control_rst_n),
     .scan_en       (scan_en),
     .stripe_open   (stripe_open),
     .input_done    (input_done),

@@ -206,7 +206,7 @@ module pcd_tb;
     core_cycles++;
     if (!core_rst_n) begin
       enable_written = 1'b0;
-      if (reset_edges >= 2 && (pix_tready !== 1'b0 || det_tvalid !== 1'b0))
+      if (reset_edges >= 3 && (pix_tready !== 1'b0 || det_tvalid !== 1'b0))
         fail($sformatf("pix_tready %b det_tvalid %b after rising edge %0d of core_clk since core_rst_n fell at %0t",
                        pix_tready, det_tvalid, reset_edges, reset_fall_time));
     end else begin
@@ -1296,7 +1296,7 @@ module pcd_tb;
       fail("ID or HSTATUS read had a wait state");
     check_register(CTRL, 32'h0, "CTRL reset value");
     check_register(STATUS, 32'h0, "STATUS reset value");
-    check_register(LANES, 32'd32, "LANES reset value");
+    check_register(LANES, 32'd16, "LANES reset value");
     check_register(STRIPE_ROWS, 32'd2160, "STRIPE_ROWS reset value");
     check_register(SHIFT, 32'h0, "SHIFT reset value");
     check_register(THRESH_L2, 32'h0, "THRESH_L2 reset value");
@@ -1349,7 +1349,7 @@ module pcd_tb;
     check_register(ID, ID_VALUE, "ID after a write");
     check_register(HSTATUS, 32'h0, "HSTATUS after a write");
     check_register(STATUS, 32'h0, "STATUS after a write");
-    check_register(LANES, 32'd32, "LANES after a write");
+    check_register(LANES, 32'd16, "LANES after a write");
     for (int i = 0; i < COUNTER_COUNT; i++)
       check_register(COUNTERS + 14'(4 * i), 32'h0, {counter_names[i], " after a write"});
 
