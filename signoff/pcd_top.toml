@@ -31,3 +31,10 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset from the SoC, synchronized in each domain"
+
+# hresetn is released on hclk and used directly as the synchronous reset of the
+# hclk domain, so it is timed with the AHB budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]

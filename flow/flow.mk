@@ -1,0 +1,115 @@
+# pcd_top physical flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+PCD_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PCD_BUILD ?= $(PCD_ROOT)/build/flow
+PCD_RTL ?= $(sort $(wildcard $(PCD_ROOT)/rtl/*.sv))
+PCD_THREADS ?= 8
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+ORFS_RESULTS = $(PCD_BUILD)/results/asap7/pcd_top/base
+ORFS_REPORTS = $(PCD_BUILD)/reports/asap7/pcd_top/base
+
+# Pass the dont-use list on the command line because the platform sets it unconditionally.
+# DFFHQx4 has no scan twin, and SLVT waits for the slack-driven swap after repair.
+PCD_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+  DESIGN_CONFIG=$(PCD_ROOT)/flow/config.mk WORK_HOME=$(PCD_BUILD) \
+  PCD_ROOT=$(PCD_ROOT) PCD_BUILD=$(PCD_BUILD) PCD_RTL="$(PCD_RTL)" \
+  NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)"
+
+# Rewrite a stamp only when the hash of its inputs changes, so that stages follow content and not dates
+define pcd_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+# Run a script of ours in an OpenROAD session with the flow's settings, and fail unless it wrote its result
+define pcd_run
+	rm -f $(3)
+	$(ORFS) RUN_SCRIPT=$(PCD_ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(4) run
+	@test -s $(3) || { echo "flow: ERROR: $(1) wrote no $(3)"; exit 1; }
+endef
+
+.PHONY: synth floorplan place place-ci place-image early check-floorplan FORCE
+FORCE:
+
+SYNTH_INPUTS = $(PCD_RTL) $(PCD_ROOT)/constraints/pcd_top_func.sdc $(PCD_ROOT)/flow/config.mk
+FLOORPLAN_INPUTS = $(PCD_ROOT)/flow/floorplan.py $(PCD_ROOT)/flow/pins.tcl $(PCD_ROOT)/flow/pdn.tcl \
+  $(PCD_ROOT)/flow/scan_swap.tcl
+PLACE_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl $(PCD_ROOT)/flow/supply_connect.tcl $(PCD_ROOT)/flow/place_report.tcl $(PCD_ROOT)/flow/vt_swap.tcl $(PCD_ROOT)/scripts/count_slvt.py
+CI_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl $(PCD_ROOT)/flow/place_ci.tcl
+
+$(PCD_BUILD)/stamps/%.hash: FORCE
+	$(call pcd_stamp,$($(shell echo $* | tr a-z- A-Z_)_INPUTS),$(PCD_THREADS) $(PCD_DONT_USE) $(PCD_RTL))
+
+# Synthesis
+$(PCD_BUILD)/synth.done: $(PCD_BUILD)/stamps/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	@grep -E "Chip area|cells$$" $(ORFS_REPORTS)/synth_stat.txt | tail -2
+	touch $@
+
+synth: $(PCD_BUILD)/synth.done
+
+# Outline, SRAM placement, pins, taps, power grid and scan flops
+$(PCD_BUILD)/floorplan.done: $(PCD_BUILD)/synth.done $(PCD_BUILD)/stamps/floorplan.hash
+	$(PYTHON) $(PCD_ROOT)/flow/floorplan.py --netlist $(ORFS_RESULTS)/1_2_yosys.v \
+	  --platform $(FLOW_HOME)/platforms/asap7 --out $(PCD_BUILD)/floorplan
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+	touch $@
+
+floorplan: $(PCD_BUILD)/floorplan.done
+
+# Global and detailed placement, slow-corner setup, then repair and the SLVT swap
+$(PCD_BUILD)/place.done: $(PCD_BUILD)/floorplan.done $(PCD_BUILD)/stamps/place.hash
+	$(ORFS) clean_place
+	$(ORFS) place
+	$(call pcd_run,place_report.tcl,3_7_place_report,$(PCD_BUILD)/place/placed.summary,\
+	  PCD_ODB=$(ORFS_RESULTS)/3_place.odb PCD_OUT=$(PCD_BUILD)/place PCD_LABEL=placed)
+	$(call pcd_run,vt_swap.tcl,3_8_vt_swap,$(PCD_BUILD)/place/3_place_vt.odb,\
+	  PCD_ODB=$(ORFS_RESULTS)/3_place.odb PCD_OUT=$(PCD_BUILD)/place)
+	$(call pcd_run,place_report.tcl,3_9_place_report,$(PCD_BUILD)/place/swapped.summary,\
+	  PCD_ODB=$(PCD_BUILD)/place/3_place_vt.odb PCD_OUT=$(PCD_BUILD)/place PCD_LABEL=swapped)
+	$(PYTHON) $(PCD_ROOT)/scripts/count_slvt.py $(PCD_BUILD)/place/3_place_vt.odb
+	@cat $(PCD_BUILD)/place/placed.summary $(PCD_BUILD)/place/swapped.summary
+	touch $@
+
+place: $(PCD_BUILD)/place.done
+
+# CI: stop at global placement and fail on open constraints, unmatched names, bad macros or open supplies
+$(PCD_BUILD)/place_gp.done: $(PCD_BUILD)/floorplan.done $(PCD_BUILD)/stamps/ci.hash
+	$(ORFS) clean_place
+	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
+	touch $@
+
+place-ci: $(PCD_BUILD)/place_gp.done
+	$(call pcd_run,place_ci.tcl,3_3_place_ci,$(PCD_BUILD)/ci/place_ci.result,\
+	  PCD_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb PCD_OUT=$(PCD_BUILD)/ci)
+	@! sed -n '/place_ci: reading/,/place_ci: check_setup ends/p' $(PCD_BUILD)/logs/asap7/pcd_top/base/3_3_place_ci.log \
+	  | grep -E 'STA-[0-9]+|unconstrained endpoint|Warning: There' || { echo "place-ci: FAIL: constraints"; exit 1; }
+	@grep -q '^PASS' $(PCD_BUILD)/ci/place_ci.result || { cat $(PCD_BUILD)/ci/place_ci.result; exit 1; }
+	@echo "place-ci: PASS"
+
+# Early sign-off on the placed database
+early: $(PCD_BUILD)/place.done
+	cd $(PCD_ROOT) && $(SIGNOFF) run signoff/pcd_top.toml --early $(ORFS_RESULTS)/3_place.odb --out $(PCD_BUILD)/early -j $(PCD_THREADS)
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(PCD_BUILD)/place.done
+	$(PYTHON) $(PCD_ROOT)/scripts/check_floorplan.py --odb $(ORFS_RESULTS)/3_place.odb \
+	  --floorplan-odb $(ORFS_RESULTS)/2_1_floorplan.odb --config $(PCD_ROOT)/flow/config.mk \
+	  --outline $(PCD_BUILD)/floorplan/floorplan.mk --chains 16
+
+# Picture of the placed layout
+$(PCD_BUILD)/place/placed.png: $(PCD_BUILD)/place.done
+	PCD_ODB=$(ORFS_RESULTS)/3_place.odb PCD_DEF=$(PCD_BUILD)/place/placed.def \
+	  openroad -exit -no_splash $(PCD_ROOT)/flow/write_def.tcl
+	klayout -zz -rd def_file=$(PCD_BUILD)/place/placed.def -rd png=$@ -r $(PCD_ROOT)/flow/layout_image.py
+	@test -s $@
+
+place-image: $(PCD_BUILD)/place/placed.png
