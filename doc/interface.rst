@@ -53,8 +53,11 @@ is ``STRIPE_ROWS`` rows, and ``pix_tuser`` is high on its first beat.
 After ``core_rst_n`` ends, ``pix_tready`` stays low until ``CTRL.EN`` is set.
 While ``CTRL.EN`` is 1 and no stripe is open, every beat is accepted and
 discarded until a beat with ``pix_tuser`` arrives. That beat opens a stripe and
-is its first pixel data. It is held (``pix_tready`` low) until the previous
-stripe has finished and its end-of-stripe record is queued.
+is its first pixel data. It is taken into the port's two-beat input buffer and
+waits there, with the beats behind it held by ``pix_tready`` low, until the
+previous stripe has finished and its end-of-stripe record is queued.
+``pix_tready`` depends on registers alone, never on the port's inputs in the
+same cycle.
 
 Within a stripe, rows are counted by beats:
 
@@ -67,16 +70,15 @@ Within a stripe, rows are counted by beats:
 * After the stripe's last row, beats without ``pix_tuser`` are accepted and
   discarded.
 * A beat with ``pix_tuser`` inside a stripe (after at least one beat of it) ends
-  the stripe early and then opens the next stripe as its first beat. A row that
+  the stripe early at the beat before it, and then opens the next stripe as its
+  first beat. A row that
   was cut short by it is not completed, and this is not a row error.
 * Clearing ``CTRL.EN`` inside a stripe ends its input at once. ``pix_tready``
-  stays low from then on until ``CTRL.EN`` is set again.
+  stays low from then on until ``CTRL.EN`` is set again. A ``pix_tuser`` beat that was taken but has not
+  opened its stripe when ``CTRL.EN`` is cleared is discarded.
 
 A late ``pix_tlast`` therefore counts two row errors: the 160th beat lacks it,
 and the next row ends short. ``pix_tlast`` on a discarded beat is ignored.
-
-``pix_tready`` can depend on ``pix_tuser`` in the same cycle, since a beat with
-``pix_tuser`` is held at the port until the block can open its stripe.
 
 When a stripe's input ends early, the block evaluates exactly the level-2
 windows whose data is complete and nothing else. A level-2 word w of level-2
@@ -178,8 +180,9 @@ there.
 
 Configuration takes effect per stripe. ``STRIPE_ROWS``, ``SHIFT`` and the
 thresholds read back the value last written. The core uses the values that
-were written when a stripe opened (the cycle in which its first beat is
-accepted) for the whole stripe. A write that completes while a stripe is open
+were written when a stripe opened (the cycle in which its first beat leaves
+the input buffer, which is after the previous stripe has finished) for the whole
+stripe. A write that completes while a stripe is open
 applies from the next stripe.
 
 Weight bank

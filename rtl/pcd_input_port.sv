@@ -54,8 +54,10 @@ module pcd_input_port (
   logic [1:0]  skid_count;
   logic [31:0] head_data;
   logic        head_last;
+  logic        head_user;
   logic [31:0] tail_data;
   logic        tail_last;
+  logic        tail_user;
   logic        ready_register;
   logic        user_allowed;
   logic        port_accept;
@@ -63,9 +65,9 @@ module pcd_input_port (
   logic        head_take;
   logic [1:0]  skid_count_next;
 
-  // Take a tuser beat only when it can open its stripe at once. It is held at the port until
-  // then, so the stripe opens in the cycle in which the beat is accepted.
-  assign pix_tready  = ready_register & cfg_en & rst_n & (~pix_tuser | user_allowed);
+  // Drive tready from registers alone, because the pixel budgets leave no room for a path
+  // from the port's inputs. A tuser beat waits at the head of the skid buffer instead.
+  assign pix_tready  = ready_register & cfg_en & rst_n;
   assign port_accept = pix_tvalid & pix_tready;
   assign head_valid  = skid_count != 2'd0;
 
@@ -91,9 +93,11 @@ module pcd_input_port (
     if (skid_count == 2'd2 && head_take) begin
       head_data <= tail_data;
       head_last <= tail_last;
+      head_user <= tail_user;
     end else if (port_accept && (skid_count == 2'd0 || (skid_count == 2'd1 && head_take))) begin
       head_data <= pix_tdata;
       head_last <= pix_tlast;
+      head_user <= pix_tuser;
     end
   end
 
@@ -101,6 +105,7 @@ module pcd_input_port (
     if (port_accept && skid_count == 2'd1 && !head_take) begin
       tail_data <= pix_tdata;
       tail_last <= pix_tlast;
+      tail_user <= pix_tuser;
     end
   end
 
@@ -121,8 +126,8 @@ module pcd_input_port (
   logic          row_error;
   logic          stripe_end;
 
-  assign user_allowed = (stream_state == STREAM_IDLE) & (skid_count == 2'd0) & input_done & control_idle;
-  assign stripe_start = port_accept & pix_tuser;
+  assign user_allowed = cfg_en & input_done & control_idle;
+  assign stripe_start = (stream_state == STREAM_IDLE) & head_valid & head_user & user_allowed;
   assign stripe_open  = stripe_start;
 
   // Discard beats outside a stripe, and end the stripe at a waiting tuser beat or when EN falls
@@ -133,18 +138,20 @@ module pcd_input_port (
     stripe_end = 1'b0;
     case (stream_state)
       STREAM_IDLE: begin
-        head_take = head_valid;
+        head_take = head_valid & (~head_user | ~cfg_en);
       end
       STREAM_OPENING: begin
         head_take = beat_ready;
         beat_emit = beat_ready;
       end
       STREAM_OPEN: begin
-        if (head_valid) begin
+        if (head_valid && head_user) begin
+          stripe_end = 1'b1;
+        end else if (head_valid) begin
           head_take = beat_ready;
           beat_emit = beat_ready;
         end else begin
-          stripe_end = ~cfg_en | enable_closing | (pix_tvalid & pix_tuser);
+          stripe_end = ~cfg_en | enable_closing;
         end
       end
       default: begin
