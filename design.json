@@ -49,7 +49,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=both_resets +seed=3",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=tall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -558,6 +558,42 @@ def case_reset():
     write_case("reset", words, config, beats, records, counters, meta, notes)
 
 
+def case_tall():
+    rows = 576
+
+    # Take the first seed with positives on both sides of window row 128
+    for seed in range(2600, 2700):
+        rng = np.random.default_rng(seed)
+        words = random_weights(rng, -110, 127)
+        image = random_image(rng, rows)
+        shift = tune_shifts(rng, image, words)
+        thresholds = cascade_thresholds(image, rows, words, shift, {2: 0.01, 1: 0.25, 0: 0.25})
+        by_row = positives_by_row(image, rows, words, shift, thresholds[2])
+        if by_row[:128].sum() > 0 and by_row[128:].sum() > 0:
+            break
+    expect(by_row[128:].sum() > 0, "no tall seed has positives from window row 128 on")
+
+    config = {0: [(STRIPE_ROWS, rows), (SHIFT, shift)] + threshold_writes(thresholds)}
+    beats = image_beats(image)
+    records, counters = model.run(words, beats, config)
+
+    # Check the rates and the deep detections
+    level2_permille = 1000 * counter(counters, "POSITIVES_L2") // counter(counters, "WINDOWS_L2")
+    level1_permille = 1000 * counter(counters, "POSITIVES_L1") // counter(counters, "WINDOWS_L1")
+    expect(5 <= level2_permille <= 20, f"tall level-2 positive rate {level2_permille} permille")
+    expect(150 <= level1_permille <= 350, f"tall level-1 pass rate {level1_permille} permille")
+    deepest = max(((data >> 42) & 0xFFF for last, data in records if not last), default=0)
+    expect(deepest >= 512, f"tall deepest detection at level-0 y {deepest}")
+
+    meta = [(1, "stripes")]
+    notes = [
+        f"seed {seed}, SHIFT={shift:07X}, thresholds {thresholds}",
+        f"level-2 positives {by_row.sum()}, {by_row[128:].sum()} of them from window row 128 on",
+        f"level-2 {level2_permille} and level-1 {level1_permille} permille, deepest detection at level-0 y {deepest}",
+    ]
+    write_case("tall", words, config, beats, records, counters, meta, notes)
+
+
 CASES = {
     "workload": case_workload,
     "random_a": case_random_a,
@@ -567,6 +603,7 @@ CASES = {
     "malformed": case_malformed,
     "enable": case_enable,
     "reset": case_reset,
+    "tall": case_tall,
 }
 
 

@@ -31,7 +31,7 @@ module pcd_tb;
   localparam int READY_STRETCH = 2;
 
   localparam int BEATS_PER_ROW = 160;
-  localparam int STREAM_DEPTH = 32768;
+  localparam int STREAM_DEPTH = 131072;
   localparam int CONFIG_DEPTH = 256;
   localparam int NETWORK_WORDS = 139;
 
@@ -750,6 +750,20 @@ module pcd_tb;
     $display("Longest input stall %0d cycles, STALLS %0d", stall_longest, stalls);
     if (stall_longest < 200 || stalls == 0)
       fail("the input never stalled for 200 cycles");
+  endtask
+
+  // Tall stripe with wrapping rings
+  task automatic test_tall();
+    load_case("tall");
+    watchdog_ns = 1.2e6;
+    start_up();
+    load_weights();
+    set_enable(1'b1);
+
+    u_source.valid_permille = 1000;
+    u_sink.set_ready(READY_ALWAYS);
+    stream_lines(0, stream_count, 1'b1);
+    finish_case();
   endtask
 
   // Malformed rows and stripes
@@ -1498,6 +1512,8 @@ module pcd_tb;
       test_ordering();
     else if (test_name == "burst")
       test_burst();
+    else if (test_name == "tall")
+      test_tall();
     else if (test_name == "malformed")
       test_malformed();
     else if (test_name == "control")
