@@ -265,17 +265,17 @@ lost, and the records are the same as with ``det_tready`` held high.
 Where requests meet
 -------------------
 
-==============================================  ===============================================================
-case                                            outcome
-==============================================  ===============================================================
-decimator write and gather read on one bank     the gather burst goes first, the write waits; results are unchanged
-configuration write while a stripe is open      applies from the next stripe
-configuration write and stripe opening together either stripe may take it first; the order is free
-``CTRL.EN`` cleared in a stripe                 input ends at once, the stripe finishes with its end-of-stripe record
-weight access while ``EN`` = 1 or ``BUSY`` = 1  ERROR, no effect
-weight parts of two words interleaved           the later word's part restarts the collection
-two AHB transfers back to back                  the second waits in its address phase until the first has its response
-==============================================  ===============================================================
+=================================================  ======================================================================
+case                                               outcome
+=================================================  ======================================================================
+decimator write and gather read on one bank        the gather burst goes first, the write waits; results are unchanged
+configuration write while a stripe is open         applies from the next stripe
+configuration write and stripe opening together    either stripe may take it first; the order is free
+``CTRL.EN`` cleared in a stripe                    input ends at once, the stripe finishes with its end-of-stripe record
+weight access while ``EN`` = 1 or ``BUSY`` = 1     ERROR, no effect
+weight parts of two words interleaved              the later word's part restarts the collection
+two AHB transfers back to back                     the second waits in its address phase until the first has its response
+=================================================  ======================================================================
 
 Resets
 ------

@@ -127,13 +127,13 @@ to 64 x row + 8 x column, which is raster order: network input i is bits
 Networks and the dot-product array
 ----------------------------------
 
-=======  ===========  ===============  =====
-level    network      weight words     base
-=======  ===========  ===============  =====
-2        64-8-1       16 + 1 = 17      0
-1        64-16-16-1   32 + 8 + 1 = 41  17
-0        64-32-16-1   64 + 16 + 1 = 81 58
-=======  ===========  ===============  =====
+=======  ===========  =================  =====
+level    network      weight words       base
+=======  ===========  =================  =====
+2        64-8-1       16 + 1 = 17        0
+1        64-16-16-1   32 + 8 + 1 = 41    17
+0        64-32-16-1   64 + 16 + 1 = 81   58
+=======  ===========  =================  =====
 
 Products are an unsigned 8-bit activation times a signed 8-bit weight, summed
 to a signed 32-bit value. There are no biases. A hidden neuron applies ReLU,

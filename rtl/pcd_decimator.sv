@@ -269,4 +269,17 @@ module pcd_decimator (
 
   assign decimator_idle = (phase == PHASE_IDLE) & ~level2_written;
 
+  // Check every write against the ring guard as it stands now
+  logic [12:0] limit0;
+  logic [11:0] limit1;
+  logic [10:0] limit2;
+
+  assign limit0 = {1'b0, guard_row, 2'b00} + 13'd36;
+  assign limit1 = {1'b0, guard_row, 1'b0} + 12'd20;
+  assign limit2 = {1'b0, guard_row} + 11'd12;
+
+  assert property (@(posedge clk) disable iff (!rst_n) issue_write0 |-> ({1'b0, word_row} < limit0));
+  assert property (@(posedge clk) disable iff (!rst_n) issue_write1 |-> ({1'b0, word_row[11:1]} < limit1));
+  assert property (@(posedge clk) disable iff (!rst_n) issue_write2 |-> ({1'b0, word_row[11:2]} < limit2));
+
 endmodule
