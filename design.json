@@ -63,8 +63,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/pcd_top_func.sdc",
-      "constraints/pcd_top_shift.sdc"
+      "constraints/pcd_top_func.sdc"
     ]
   },
   "goal": {
