@@ -4,3 +4,10 @@ placement-trial-1,development top (53640 cells),placement with repair and SLVT s
 placement-trial-2,development top (53640 cells),detailed placement,-0.133,-4.358,-0.010,0.10,not run,7557
 placement-trial-2,development top (53640 cells),placement with repair and SLVT swap,-0.010,-0.069,-0.010,0.10,not run,7571
 first-synthesis,pcd_top RTL (LANES = 32; 64673 cells),synthesis,,,,,not run,7874
+placement-rtl-0,pcd_top RTL (LANES = 32; 64732 cells),detailed placement,-0.4011,-31.350,-0.012,not read,not run,8846
+placement-rtl-1,pcd_top RTL (LANES = 16; 54104 cells),detailed placement,-0.0526,-0.0526,-0.012,not read,not run,7457
+placement-rtl-1,pcd_top RTL (LANES = 16; 54104 cells),placement with repair and SLVT swap,0.0061,0.0,-0.012,not read,not run,7457
+placement-rtl-2,pcd_top RTL (LANES = 16; registered pix_tready),detailed placement,0.0108,0.0,-0.012,not read,not run,7465
+placement-rtl-2,pcd_top RTL (LANES = 16; registered pix_tready),placement with repair and SLVT swap,0.0092,0.0,-0.012,not read,not run,7465
+placement-rtl-3,pcd_top RTL (LANES = 16; decimator guard assertion),detailed placement,-0.0185,-0.1682,-0.012,not read,not run,7467
+placement-rtl-3,pcd_top RTL (LANES = 16; decimator guard assertion),placement with repair and SLVT swap,0.0005,0.0,-0.012,not read,not run,7467

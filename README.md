@@ -18,20 +18,20 @@ tree, routing and the full sign-off run come next.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core_clk setup, slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps) | 0.909 ns | see below | placement, ideal clocks |
+| core_clk setup, slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps) | 0.909 ns | WNS -18.5 ps placed, +0.5 ps after repair (ideal clocks, estimate) | run placement-rtl-3 (runs/), commit b230b0f |
 | hold, fast corner (8 ps) | 0 ps | not run on a clock tree | |
 | hclk | 2.5 ns, asynchronous | constrained; not timed on a tree | |
-| throughput, cycles per pixel x lanes | at most 96 | 86.6 (5411 cycles per 1000 pixels, 16 lanes) | bench `test=workload`, commit 00fc023 |
+| throughput, cycles per pixel x lanes | at most 96 | 86.6 (5411 cycles per 1000 pixels, 16 lanes) | bench `test=workload`, commit b230b0f |
 | level-2 windows positive in the workload | at least 40 permille | 49 | bench `test=workload` |
 | level-1 windows passing in the workload | at least 250 permille | 300 | bench `test=workload` |
 | lanes | 16 to 32 | 16 | specification, section Size |
-| standard cells | about 50,000 | 54,104 at synthesis | first synthesis, runs/ |
-| outline | 3:1, long side east-west | see below | floorplan generator |
-| starting utilization | 46% | see below | floorplan generator |
-| SLVT share of standard cells | at most 25% | see below | scripts/count_slvt.py |
+| standard cells | about 50,000 | 54,104 at synthesis | first synthesis (runs/) |
+| outline | 3:1, long side east-west | 387.666 x 129.222 um die, aspect 3.0000 | floorplan check, run placement-rtl-3, commit b230b0f |
+| starting utilization | 46% | 46.07% (46.29% placed) | floorplan check, run placement-rtl-3, commit b230b0f |
+| SLVT share of standard cells | at most 25% | 0.00% after placement | SLVT count, run placement-rtl-3, commit b230b0f |
 | gather latency | at most 4 cycles | 4, held by an RTL assertion | every bench run |
 | RTL coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | signoff coverage, commit cd88839 |
-| mutants | signoff's bars | passed, two survivors | signoff mutants, commit cd88839 |
+| mutants | signoff's bars | 29 of 30 caught, 20 of 20 in control logic; one survivor argued equivalent | signoff mutants, commit 64ce4a4 |
 | static IR drop | 2.5% per rail | not run | |
 | signal layers | M1 to M7 | MAX_ROUTING_LAYER = M7 | flow configuration |
 
@@ -73,4 +73,15 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` and `tb/pending`.
+- The clock tree, routing, antenna repair, fill and the GDS are not built yet,
+  so no whole `signoff run` has been made. CI runs the checks that need only the
+  sources (lock, design, bench, coverage, mutants) and `signoff --early` on the
+  placed database, and these pass.
+- Hold at the fast corner, the SRAM input hold (review finding R11) and the
+  congestion over banks 1, W and 2 (R10) wait for the clock tree and global
+  routing.
+- Static IR drop, power, DRC and LVS have not been run.
+- At 16 lanes the block carries 18.9 frames/s of 4K, not 30 (specification,
+  sections Size and Throughput budget).
+- The decimator's ring-guard compare is the path nearest the clock at
+  placement; registering it is the next RTL change (run record *Placement of pcd_top*).
