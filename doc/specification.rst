@@ -305,7 +305,10 @@ directly as the synchronous reset of the ``hclk`` domain, so that the first
 transfer after reset is taken. It is timed as an ``hclk`` input with the AHB
 budget. ``core_rst_n`` is asynchronous. A two-stage synchronizer in
 ``core_clk`` synchronizes both its assertion and its release, and only that
-registered copy resets the core and gates its ports. Each reset also reaches
+registered copy resets the core and gates its ports. That copy is registered
+once more for each unit group (register block, front end, array, control), so
+that each group's reset net starts beside it, and the ports therefore stop
+within three ``core_clk`` cycles of the reset. Each reset also reaches
 the other domain through a two-stage synchronizer.
 
 The handshake must stay in step through a reset of either side. A core reset
