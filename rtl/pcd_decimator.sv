@@ -86,30 +86,29 @@ module pcd_decimator (
     end
   end
 
-  // Register the ring guard bounds. A write of level-k row r waits while r >= A x 2^(2-k) + ring(k).
-  logic [12:0] bound0;
-  logic [11:0] bound1;
-  logic [10:0] bound2;
+  // Compare the ring guard one cycle ahead and register the result. The bound and the
+  // row that each flop sees are the ones that the compare would see in the next cycle,
+  // so held0 to held2 equal a compare of word_row against the registered bounds.
+  // A write of level-k row r waits while r >= A x 2^(2-k) + ring(k).
+  logic [12:0] bound0_next;
+  logic [11:0] bound1_next;
+  logic [10:0] bound2_next;
+  logic [11:0] word_row_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bound0 <= 13'd36;
-      bound1 <= 12'd20;
-      bound2 <= 11'd12;
-    end else begin
-      bound0 <= {1'b0, guard_row, 2'b00} + 13'd36;
-      bound1 <= {1'b0, guard_row, 1'b0} + 12'd20;
-      bound2 <= {1'b0, guard_row} + 11'd12;
-    end
-  end
+  assign bound0_next   = rst_n ? {1'b0, guard_row, 2'b00} + 13'd36 : 13'd36;
+  assign bound1_next   = rst_n ? {1'b0, guard_row, 1'b0} + 12'd20 : 12'd20;
+  assign bound2_next   = rst_n ? {1'b0, guard_row} + 11'd12 : 11'd12;
+  assign word_row_next = word_complete ? beat_row : word_row;
 
   logic held0;
   logic held1;
   logic held2;
 
-  assign held0 = {1'b0, word_row} >= bound0;
-  assign held1 = {1'b0, word_row[11:1]} >= bound1;
-  assign held2 = {1'b0, word_row[11:2]} >= bound2;
+  always_ff @(posedge clk) begin
+    held0 <= {1'b0, word_row_next} >= bound0_next;
+    held1 <= {1'b0, word_row_next[11:1]} >= bound1_next;
+    held2 <= {1'b0, word_row_next[11:2]} >= bound2_next;
+  end
 
   // Average the odd row in the write register with the even row read back
   function automatic logic [7:0] mean4(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c, input logic [7:0] d);
