@@ -28,6 +28,8 @@ flow_threads=${CI_FLOW_THREADS:-8}
 signoff_threads=${CI_SIGNOFF_THREADS:-6}
 
 step model make --no-print-directory model-test
+step four_state python3 scripts/four_state.py
+step gather_latency python3 scripts/gather_latency.py
 
 # Run the function checks beside the flow, on their own cores, and collect them at the end.
 mkdir -p build/ci

@@ -31,6 +31,8 @@ def main():
     parser = argparse.ArgumentParser(description="Count SLVT standard cells against the cap")
     parser.add_argument("odb", help="placed or routed database")
     parser.add_argument("--cap", type=float, default=CAP_PCT, help="largest SLVT share in percent")
+    parser.add_argument("--inject", action="store_true",
+                        help="swap every third logic cell to SLVT in memory, to see the check fail")
     args = parser.parse_args()
 
     if not Path(args.odb).is_file():
@@ -46,6 +48,19 @@ def main():
     if odb.read_db(db, args.odb) is None or db.getChip() is None:
         fail(f"{args.odb} holds no design")
     block = db.getChip().getBlock()
+
+    # Swap cells to SLVT in memory for the bad-input run
+    if args.inject:
+        swapped = 0
+        for index, inst in enumerate(block.getInsts()):
+            name = inst.getMaster().getName()
+            if index % 3 or not name.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R")) or name.startswith(EXCLUDED):
+                continue
+            twin = db.findMaster(name.rpartition("_ASAP7_75t_")[0] + "_ASAP7_75t_SL")
+            if twin is not None:
+                inst.swapMaster(twin)
+                swapped += 1
+        print(f"count_slvt: injected {swapped} SLVT cells (not written back)")
 
     # Count standard cells by threshold voltage
     flavors = {"L": 0, "R": 0, "SL": 0, "SRAM": 0}
