@@ -4,9 +4,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/pcd_top.toml
 
-.PHONY: all test function mutants coverage cases model-test ci clean-signoff
+.PHONY: all test function mutants coverage cases model-test ci clean-signoff signoff checks views final-image
 
-all: place
+all: signoff views
 
 include flow/flow.mk
 
@@ -32,3 +32,13 @@ test: ci
 
 ci:
 	bash scripts/ci.sh
+
+# Whole sign-off on the final layout, then the project's own checks
+SIGNOFF_THREADS ?= 8
+
+signoff: finish
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full; status=$$?; \
+	  bash scripts/own_checks.sh || status=1; exit $$status
+
+checks: finish
+	bash scripts/own_checks.sh

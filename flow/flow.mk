@@ -113,3 +113,60 @@ $(PCD_BUILD)/place/placed.png: $(PCD_BUILD)/place.done
 	@test -s $@
 
 place-image: $(PCD_BUILD)/place/placed.png
+
+# Clock tree to GDS
+# These stages run ORFS's do- targets, which don't compare file dates, and read backend.mk.
+ORFS_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+  DESIGN_CONFIG=$(PCD_ROOT)/flow/backend.mk WORK_HOME=$(PCD_BUILD) \
+  PCD_ROOT=$(PCD_ROOT) PCD_BUILD=$(PCD_BUILD) PCD_RTL="$(PCD_RTL)" \
+  NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)"
+
+CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT)/flow/post_cts.tcl \
+  $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc
+GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk
+ROUTE_INPUTS = $(PCD_ROOT)/flow/backend.mk
+FINISH_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/layer_rc.tcl
+
+.PHONY: cts grt route finish
+
+$(PCD_BUILD)/cts.done: $(PCD_BUILD)/place.done $(PCD_BUILD)/stamps/cts.hash
+	$(ORFS_BACK) clean_cts
+	$(ORFS_BACK) do-cts
+	touch $@
+
+cts: $(PCD_BUILD)/cts.done
+
+$(PCD_BUILD)/grt.done: $(PCD_BUILD)/cts.done $(PCD_BUILD)/stamps/grt.hash
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
+	$(ORFS_BACK) do-5_1_grt
+	touch $@
+
+grt: $(PCD_BUILD)/grt.done
+
+$(PCD_BUILD)/route.done: $(PCD_BUILD)/grt.done $(PCD_BUILD)/stamps/route.hash
+	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route: $(PCD_BUILD)/route.done
+
+$(PCD_BUILD)/finish.done: $(PCD_BUILD)/route.done $(PCD_BUILD)/stamps/finish.hash
+	$(ORFS_BACK) do-finish
+	$(ORFS_BACK) do-gds
+	@test -s $(ORFS_RESULTS)/6_final.gds
+	touch $@
+
+finish: $(PCD_BUILD)/finish.done
+
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+views: $(PCD_BUILD)/finish.done
+	FLOW_HOME=$(FLOW_HOME) bash $(PCD_ROOT)/scripts/views.sh --flow $(PCD_BUILD) --out $(PCD_ROOT)/build/views --threads $(PCD_THREADS)
+
+# Picture of the final layout
+$(PCD_BUILD)/final/final.png: $(PCD_BUILD)/finish.done
+	mkdir -p $(dir $@)
+	PCD_ODB=$(ORFS_RESULTS)/6_final.odb PCD_DEF=$(PCD_BUILD)/final/final.def \
+	  openroad -exit -no_splash $(PCD_ROOT)/flow/write_def.tcl
+	klayout -zz -rd def_file=$(PCD_BUILD)/final/final.def -rd png=$@ -r $(PCD_ROOT)/flow/layout_image.py
+	@test -s $@
+
+final-image: $(PCD_BUILD)/final/final.png

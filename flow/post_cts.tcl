@@ -1,9 +1,47 @@
-# Timing repair after the clock tree
+# After the clock tree: SRAM clock pins, constraints with the built tree, repair, Vt swap
+
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Read the constraints again with the built tree, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 source $::env(PCD_SDC_FUNC)
+estimate_parasitics -placement
 
-# Repair and legalize
+# Hang the SRAM clock pins on the register tree
+source $::env(PCD_ROOT)/flow/sram_clock.tcl
+
+puts "post_cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+# Repair setup and hold with LVT and RVT, then legalize
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+
+# Swap to SLVT where setup slack is still short, then return flops and clock gates to LVT
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -sequence "vt_swap"
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set returned 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF|ICG)} $master] || ![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L base]} continue
+  $inst swapMaster [$db findMaster $base]
+  incr returned
+}
+puts "post_cts: $returned flops and clock gates returned to LVT"
+
+# Hold again after the swap, then legalize
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+puts "post_cts: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns

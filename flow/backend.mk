@@ -1,0 +1,26 @@
+# pcd_top flow configuration from the clock tree to the GDS
+#
+# The stages up to placement read config.mk alone; the later stages read this file, so that
+# a change here reruns the clock tree and what follows it, not synthesis.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The tree builder starts at core_clk's pin mid-west and buffers a trunk to the centre of
+# the sinks in the spine, where the balanced tree begins (clock_tree_synthesis joins the root
+# to the top of its H-tree). BUFx12 keeps the trunk and the upper levels few and strong.
+export PRE_CTS_TCL = $(PCD_ROOT)/flow/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_DISTANCE = 60
+
+# The stock repair swaps to SLVT despite the dont-use list; post_cts.tcl swaps by slack instead.
+export SKIP_VT_SWAP = 1
+export SKIP_CRIT_VT_SWAP = 1
+
+# Routing
+# Clock wires on M4 to M7: M4 and M6 east-west, M5 and M7 north-south, above the local
+# layers M2 and M3 that the cells' pins crowd. M8 and M9 carry the supply only.
+export MIN_CLK_ROUTING_LAYER = M4
+
+# The SRAMs ship no GDS of their own; the merge leaves their cells empty.
+export GDS_ALLOW_EMPTY = fakeram7_.*
