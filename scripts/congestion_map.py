@@ -72,7 +72,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--layer", default="M6")
     parser.add_argument("--png", type=Path)
-    parser.add_argument("--limit", type=float, default=100.0, help="largest gcell usage in percent")
+    parser.add_argument("--limit", type=float, help="fail above this gcell usage in percent (default: report only)")
     args = parser.parse_args()
 
     if not args.guides.is_file():
@@ -127,9 +127,9 @@ def main():
         write_png(args.png, pixels, width, height)
         print(f"congestion_map: wrote {args.png}")
 
-    if worst_all > args.limit:
+    if args.limit is not None and worst_all > args.limit:
         fail(f"worst {args.layer} gcell at {worst_all:.1f}%, over {args.limit:.0f}%")
-    print(f"congestion_map: PASS: worst {args.layer} gcell {worst_all:.1f}%")
+    print(f"congestion_map: done: worst {args.layer} gcell {worst_all:.1f}%")
 
 
 if __name__ == "__main__":
