@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-# The tester drives both clocks from one 200 MHz source in shift, so they are timed as synchronous.
+# The tester drives both clocks from one 200 MHz source in shift.
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -32,6 +32,10 @@ set_load 8 [all_outputs]
 
 # Core interface
 set core [at_mean_arrival core_clk]
+
+# core_rst_n enters only the reset synchronizers' first stages, which test_mode bypasses, and the tester
+# holds it inactive through shift, so its hold into those stages is cut as in the functional mode.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync/stage1*/D u_core_reset_hclk_sync/stage1*/D}]
 set core_inputs [get_ports {core_rst_n pix_tdata[*] pix_tvalid pix_tlast pix_tuser det_tready}]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -60,3 +64,12 @@ set_input_delay {*}$bus -max 2000 [get_ports {scan_in[15]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$bus -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[15]}]
+
+# Clock-domain crossings
+# No chain crosses between the clocks, so a path between them carries only functional data, which the
+# functional mode's synchronizers and handshake take. Each direction is bounded to the shift period and its
+# hold is cut, as in the functional mode; the clock trees differ by about 250 ps, which such a path can't hold.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

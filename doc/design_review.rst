@@ -68,12 +68,12 @@ First round
      - Only M6 crosses a bank east-west, and a 256-bit weight-write bus crossed bank 1.
      - minor
      - M6 straps stay sparse over banks. The write assembly register sits beside the weight bank, and 32-bit words cross the clock domains.
-     - Global-route congestion map over banks 1, W and 2 in the first full pass (not run yet).
+     - Runs *Clock tree, first pass* and *First full pass to GDS* (runs/): global routing had no overflow on any layer, and about 27% of M6 is used over banks 1, W and 2 (99th percentile of gcells 67%), from ``scripts/congestion_map.py``.
    * - R11
      - SRAM inputs miss their 50 ps hold at the fast corner by about 17 ps on a balanced tree.
      - minor
      - SRAM clock pins are clocked about 40 ps early, and the channels keep room for hold buffers.
-     - Fast-corner hold slack at the SRAM pins in the first full pass (not run yet).
+     - Run *First full pass to GDS* (runs/): each bank has its own clock buffer, 12 to 60 ps ahead of the flops near it, and the worst SRAM input hold at FF in sign-off is +4.7 ps (bank 3).
 
 Second round
 ------------

@@ -285,6 +285,17 @@ counters and handshake registers, about 9,100 flops in all at 32 lanes. At 16
 lanes the block meets its rate of 6 cycles per pixel but carries 18.9 frames/s
 of 4K, not 30.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6ec034d, whose RTL equals that of commit 4f1ffe0.
+Its synthesis (the flow's Yosys step, ``LANES`` = 16, before scan swap) has
+54,032 cells and 21,201 um2 of Liberty area, of which 14,667 um2 are the seven
+SRAMs. At the starting utilization of 46% the die is 387.504 x 129.168 um
+(50,053 um2), 3:1 with the long side east-west. From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test, and
+is named as such in its commit.
+
 Clocks, resets and the crossing
 -------------------------------
 

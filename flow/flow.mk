@@ -158,8 +158,11 @@ $(PCD_BUILD)/finish.done: $(PCD_BUILD)/route.done $(PCD_BUILD)/stamps/finish.has
 finish: $(PCD_BUILD)/finish.done
 
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+# The views take their own thread count, because PCD_THREADS is part of every stage's input hash.
+VIEWS_THREADS ?= 4
+
 views: $(PCD_BUILD)/finish.done
-	FLOW_HOME=$(FLOW_HOME) bash $(PCD_ROOT)/scripts/views.sh --flow $(PCD_BUILD) --out $(PCD_ROOT)/build/views --threads $(PCD_THREADS)
+	FLOW_HOME=$(FLOW_HOME) bash $(PCD_ROOT)/scripts/views.sh --flow $(PCD_BUILD) --out $(PCD_ROOT)/build/views --threads $(VIEWS_THREADS)
 
 # Picture of the final layout
 $(PCD_BUILD)/final/final.png: $(PCD_BUILD)/finish.done

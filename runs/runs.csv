@@ -11,3 +11,8 @@ placement-rtl-2,pcd_top RTL (LANES = 16; registered pix_tready),detailed placeme
 placement-rtl-2,pcd_top RTL (LANES = 16; registered pix_tready),placement with repair and SLVT swap,0.0092,0.0,-0.012,not read,not run,7465
 placement-rtl-3,pcd_top RTL (LANES = 16; decimator guard assertion),detailed placement,-0.0185,-0.1682,-0.012,not read,not run,7467
 placement-rtl-3,pcd_top RTL (LANES = 16; decimator guard assertion),placement with repair and SLVT swap,0.0005,0.0,-0.012,not read,not run,7467
+clock-tree-1,pcd_top RTL (LANES = 16; registered ring-guard compare),clock tree with repair,-0.00074,,0.020,not read,not run,
+clock-tree-1,pcd_top RTL (LANES = 16; registered ring-guard compare),global route (initial),,,,0,not run,
+first-full-pass,pcd_top RTL of commit 4f1ffe0,clock tree with repair,0.00014,0.0,0.020,not read,not run,
+first-full-pass,pcd_top RTL of commit 4f1ffe0,global route with repair,-0.0021,-0.0046,0.020,0,not run,
+first-full-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF hold),0.0073,0.0,0.0004,0,0 DRC; 1 router marker,8244
