@@ -59,3 +59,27 @@ route:
 
 The picture is the routed database before fill (``5_2_route.odb``), since the
 filler cells hide the rest.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/pcd_top.toml`` ran twice on this layout, at
+10 and 12 jobs. The first run used the shift SDC before its clock-crossing
+exceptions. In the shift mode it failed hold on 205 to 408 endpoints, worst
+-244.5 ps from ``hresetn`` into ``u_hreset_core_sync/stage1``, all on the
+functional paths between the clocks, which carry nothing in shift because no
+chain crosses between the clocks. The shift SDC now bounds those paths to the
+shift period and cuts their hold as the functional SDC does, and cuts the hold
+of ``core_rst_n`` into the synchronizers' first stages, which ``test_mode``
+bypasses. Holding ``scan_en`` at 1 by case analysis was tried first and
+changed no hold result, because the scan flops' D checks are not conditioned
+on SE.
+
+The second run, with ``--record``, gave the verdict and the figures below.
+
+During the first run, a ``make views`` with another thread count started
+synthesis again in the work folder and deleted the synthesized netlist that
+``files.synth`` names. The run's size check had read it before. The netlist
+was restored from the first pass's copy, and a fresh synthesis of the same
+commit in a separate folder gave a byte-for-byte identical file. The second
+run read only the restored files.

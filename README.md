@@ -37,7 +37,7 @@ unless the row says otherwise.
 | hold, functional mode (SS, TT, FF) | 0 ps | +18.8, +7.0, +0.4 ps | signoff slack |
 | SRAM input hold at FF (review finding R11) | 0 ps | +4.7 ps worst (bank 3) | signoff slack, `func/FF/hold.rpt` |
 | shift mode setup (SS) | 0 ps, 5 ns | +1953 ps | signoff slack |
-| shift mode hold | 0 ps | -244.5 ps in the whole run, 1 to 2 endpoints after the shift SDC's crossing exceptions (see Open items) | signoff slack |
+| shift mode hold | 0 ps | -14.9 ps at FF, -4.1 ps at TT, +x at SS: one link, scan_in[0] into chain 0 | signoff slack, run with `--record` |
 | clock tree | port registers within 5% or 30 ps of the mean | latency 373 ps, skew 79 ps, clock slew 35 ps; passes | signoff clocks |
 | throughput, cycles per pixel x lanes | at most 96 | 86.6 (5411 cycles per 1000 pixels, 16 lanes) | bench `test=workload` |
 | level-2 windows positive in the workload | at least 40 permille | 49 | bench `test=workload` |
@@ -138,10 +138,9 @@ Each sign-off miss has a row in `signoff/pending`. In short:
   starts with 'tool:'. No own check stands in for it yet, and a packed FIFO
   array, tried to give the registers stable names, made the check worse and
   was reverted.
-- The whole run was made before the shift SDC got its clock-crossing
-  exceptions. With them, a timing run (`--only slack,sdc,constrained,exceptions`)
-  gave the results in the record; the figures in the table above are the
-  whole run's.
+- One shift-mode hold link misses: `scan_in[0]` into the first flop of chain 0
+  (-14.9 ps at FF, -4.1 ps at TT). The functional SDC cuts hold on the scan
+  ports, so the flow never repaired it. The ECO is to add a hold buffer there.
 - Post-tree repair added 4,528 hold buffers, with mostly SI pins among the
   endpoints it reported. A smaller hold margin than 20 ps, or chains ordered
   by clock leaf, may need far fewer; neither has been tried.
