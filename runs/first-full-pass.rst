@@ -83,3 +83,39 @@ synthesis again in the work folder and deleted the synthesized netlist that
 was restored from the first pass's copy, and a fresh synthesis of the same
 commit in a separate folder gave a byte-for-byte identical file. The second
 run read only the restored files.
+
+.. code-block:: text
+
+   OPEN electrical, slack, ir, routing, rtl (each on signoff/pending)
+   figures: setup_slack_ns=0.007312 hold_slack_ns=-0.014854 power_mw=78.252 die_area_um2=50053 cell_area_um2=8244
+   SIGNOFF OPEN pcd_top (not signed off): 23 passed; open: rtl, routing, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=======================  ==========  ==========  ==========
+slack                    SS          TT          FF
+=======================  ==========  ==========  ==========
+setup, functional        +7.3 ps     +127.1 ps   +186.3 ps
+hold, functional         +18.8 ps    +7.0 ps     +0.4 ps
+setup, shift             +1905 ps    not read    not read
+hold, shift              +5.1 ps     -4.1 ps     -14.9 ps
+=======================  ==========  ==========  ==========
+
+The worst functional hold is ``hresetn`` into ``u_ahb_sub/hreset_history[0]``
+at FF (+0.4 ps), and the worst SRAM input hold is bank 3's at +4.7 ps. The
+shift hold misses are one link, ``scan_in[0]`` into the first flop of chain 0,
+whose hold the functional SDC cuts, so the flow never repaired it.
+
+The other misses, each a row of ``signoff/pending``: slew over 0.32 ns on 60
+pins at SS (worst 0.422 ns, in the gather channel west of bank 1);
+``scan_in[15]`` and ``scan_out[15]`` without a port buffer; static drop of
+4.70% on VDD and 4.28% on VSS, worst at the list banks; one M4 spacing marker
+where the list banks abut; and the ``rtl`` check, which gave 159 differing
+registers on the first pass's clock-tree database and 567 registers and 40
+SRAM inputs here, on two layouts that ``equiv`` proves equal to the same
+synthesized netlist. DRC found nothing, and LVS passed by tracing the GDS's
+metal to the cells' pins (the kit has no device deck).
+
+Not run
+-------
+
+``make signoff`` from a clean checkout, and the ECO for slew, port buffers and
+the scan input link.

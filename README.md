@@ -27,17 +27,18 @@ failing test.
 
 ## Targets and results
 
-Figures from the whole sign-off run and the own checks on the first full pass
-(run *First full pass to GDS*, RTL of commit 4f1ffe0, flow of commit 453a533),
-unless the row says otherwise.
+Figures from the whole sign-off run (`signoff run signoff/pcd_top.toml
+--record`, which wrote `runs/signoff.csv`, the figures that later runs are
+compared with) and the own checks on the first full pass (run *First full pass
+to GDS*, RTL of commit 4f1ffe0, flow of commit 453a533, SDC of this commit).
 
 | target | limit | result | from |
 |---|---|---|---|
 | core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +7.3, +127.1, +186.3 ps | signoff slack |
 | hold, functional mode (SS, TT, FF) | 0 ps | +18.8, +7.0, +0.4 ps | signoff slack |
 | SRAM input hold at FF (review finding R11) | 0 ps | +4.7 ps worst (bank 3) | signoff slack, `func/FF/hold.rpt` |
-| shift mode setup (SS) | 0 ps, 5 ns | +1953 ps | signoff slack |
-| shift mode hold | 0 ps | -14.9 ps at FF, -4.1 ps at TT, +x at SS: one link, scan_in[0] into chain 0 | signoff slack, run with `--record` |
+| shift mode setup (SS) | 0 ps, 5 ns | +1905 ps | signoff slack |
+| shift mode hold (SS, TT, FF) | 0 ps | +5.1, -4.1, -14.9 ps; the misses are one link, `scan_in[0]` into chain 0 | signoff slack |
 | clock tree | port registers within 5% or 30 ps of the mean | latency 373 ps, skew 79 ps, clock slew 35 ps; passes | signoff clocks |
 | throughput, cycles per pixel x lanes | at most 96 | 86.6 (5411 cycles per 1000 pixels, 16 lanes) | bench `test=workload` |
 | level-2 windows positive in the workload | at least 40 permille | 49 | bench `test=workload` |
