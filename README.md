@@ -17,8 +17,8 @@ miss is listed in `signoff/pending` with its figure and cause (run record *First
 full pass to GDS*). The functional mode meets setup and hold at every corner,
 the GDS passes DRC and LVS, and the misses are slew on 60 pins, two unbuffered
 scan ports, static IR drop at the list banks, one M4 spacing marker between
-the list banks and the `rtl` check, which answers differently on two layouts of
-the same netlist. The design is flat, so there is no hierarchy to time across.
+the list banks, one shift-mode hold link from `scan_in[0]`, and the `rtl`
+check, which answers differently on two layouts of the same netlist. The design is flat, so there is no hierarchy to time across.
 
 The RTL is frozen at commit 6ec034d (the RTL of commit 4f1ffe0): 54,032 cells
 and 21,201 um2 at synthesis, a die of 387.504 x 129.168 um at 46% starting
