@@ -17,6 +17,10 @@ export CTS_BUF_DISTANCE = 60
 export SKIP_VT_SWAP = 1
 export SKIP_CRIT_VT_SWAP = 1
 
+# Repair slew to 80% of the limit at global route, since the detailed routes of long nets in the
+# gather channel came out 10 to 30% slower than their estimate on the first full pass.
+export SLEW_MARGIN = 20
+
 # Routing
 # Clock wires on M4 to M7: M4 and M6 east-west, M5 and M7 north-south, above the local
 # layers M2 and M3 that the cells' pins crowd. M8 and M9 carry the supply only.

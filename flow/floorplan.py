@@ -20,6 +20,9 @@ SCAN_FLOPS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 STRIP = 28.0
 CHANNEL = 28.0
 BACK_TO_BACK = 2.0
+# Space between the two stacked list banks: twice the row keep-out, so that no row starts
+# between them and the router has room beside u_list_l1's south pins
+LIST_GAP = 4.32
 
 
 def fail(message):
@@ -155,7 +158,7 @@ def main():
     list_x = snap(bank2_x - list_width, MACRO_X_GRID)
     placements += [
         ("u_list_l0", SRAM_LIST, list_x, core_ly, "R0"),
-        ("u_list_l1", SRAM_LIST, list_x, snap(core_ly + list_height, MACRO_Y_GRID, round_up=True), "R0"),
+        ("u_list_l1", SRAM_LIST, list_x, snap(core_ly + list_height + LIST_GAP, MACRO_Y_GRID, round_up=True), "R0"),
         ("u_row_bank2", SRAM_WIDE, bank2_x, core_ly, "MY"),
         ("u_row_bank3", SRAM_WIDE, bank3_x, core_ly, "R0"),
     ]

@@ -125,9 +125,11 @@ CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT
   $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc
 GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk
 ROUTE_INPUTS = $(PCD_ROOT)/flow/backend.mk
+ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc \
+  $(PCD_ROOT)/constraints/pcd_top_shift.sdc
 FINISH_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/layer_rc.tcl
 
-.PHONY: cts grt route finish
+.PHONY: cts grt route eco finish
 
 $(PCD_BUILD)/cts.done: $(PCD_BUILD)/place.done $(PCD_BUILD)/stamps/cts.hash
 	$(ORFS_BACK) clean_cts
@@ -143,13 +145,36 @@ $(PCD_BUILD)/grt.done: $(PCD_BUILD)/cts.done $(PCD_BUILD)/stamps/grt.hash
 
 grt: $(PCD_BUILD)/grt.done
 
+# Detailed routing; the routed database is kept as 5_2_route_dr.odb for the ECO
 $(PCD_BUILD)/route.done: $(PCD_BUILD)/grt.done $(PCD_BUILD)/stamps/route.hash
-	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_BACK) do-5_2_route
+	cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_dr.odb
 	touch $@
 
 route: $(PCD_BUILD)/route.done
 
-$(PCD_BUILD)/finish.done: $(PCD_BUILD)/route.done $(PCD_BUILD)/stamps/finish.hash
+# Run a script of ours in an OpenROAD session with the back end's settings
+define pcd_run_back
+	rm -f $(3)
+	$(ORFS_BACK) RUN_SCRIPT=$(PCD_ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(4) run
+	@test -s $(3) || { echo "flow: ERROR: $(1) wrote no $(3)"; exit 1; }
+endef
+
+# ECO on the routed database: the shift-mode hold repair in one session, then slew repair and the
+# scan port buffers in the functional mode, with the changed nets routed again; then the fillers
+$(PCD_BUILD)/eco.done: $(PCD_BUILD)/route.done $(PCD_BUILD)/stamps/eco.hash
+	mkdir -p $(PCD_BUILD)/eco
+	$(call pcd_run_back,eco.tcl,5_2_eco_shift,$(PCD_BUILD)/eco/eco_shift.odb,\
+	  PCD_ECO_STEP=shift PCD_OUT=$(PCD_BUILD)/eco PCD_SDC_SHIFT=$(PCD_ROOT)/constraints/pcd_top_shift.sdc)
+	$(call pcd_run_back,eco.tcl,5_2_eco_func,$(PCD_BUILD)/eco/eco_func.odb,\
+	  PCD_ECO_STEP=func PCD_OUT=$(PCD_BUILD)/eco PCD_SDC_SHIFT=$(PCD_ROOT)/constraints/pcd_top_shift.sdc)
+	cp $(PCD_BUILD)/eco/eco_func.odb $(ORFS_RESULTS)/5_2_route.odb
+	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+eco: $(PCD_BUILD)/eco.done
+
+$(PCD_BUILD)/finish.done: $(PCD_BUILD)/eco.done $(PCD_BUILD)/stamps/finish.hash
 	$(ORFS_BACK) do-finish
 	$(ORFS_BACK) do-gds
 	@test -s $(ORFS_RESULTS)/6_final.gds
