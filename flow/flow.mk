@@ -125,8 +125,7 @@ CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT
   $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc
 GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk
 ROUTE_INPUTS = $(PCD_ROOT)/flow/backend.mk
-ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc \
-  $(PCD_ROOT)/constraints/pcd_top_shift.sdc
+ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc
 FINISH_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/layer_rc.tcl
 
 .PHONY: cts grt route eco finish
@@ -160,15 +159,11 @@ define pcd_run_back
 	@test -s $(3) || { echo "flow: ERROR: $(1) wrote no $(3)"; exit 1; }
 endef
 
-# ECO on the routed database: the shift-mode hold repair in one session, then slew repair and the
-# scan port buffers in the functional mode, with the changed nets routed again; then the fillers
+# ECO on the routed database: faster drivers for the nets that detailed routing left slow, then the fillers
 $(PCD_BUILD)/eco.done: $(PCD_BUILD)/route.done $(PCD_BUILD)/stamps/eco.hash
 	mkdir -p $(PCD_BUILD)/eco
-	$(call pcd_run_back,eco.tcl,5_2_eco_shift,$(PCD_BUILD)/eco/eco_shift.odb,\
-	  PCD_ECO_STEP=shift PCD_OUT=$(PCD_BUILD)/eco PCD_SDC_SHIFT=$(PCD_ROOT)/constraints/pcd_top_shift.sdc)
-	$(call pcd_run_back,eco.tcl,5_2_eco_func,$(PCD_BUILD)/eco/eco_func.odb,\
-	  PCD_ECO_STEP=func PCD_OUT=$(PCD_BUILD)/eco PCD_SDC_SHIFT=$(PCD_ROOT)/constraints/pcd_top_shift.sdc)
-	cp $(PCD_BUILD)/eco/eco_func.odb $(ORFS_RESULTS)/5_2_route.odb
+	$(call pcd_run_back,eco.tcl,5_2_eco,$(PCD_BUILD)/eco/5_2_route_eco.odb,PCD_OUT=$(PCD_BUILD)/eco)
+	cp $(PCD_BUILD)/eco/5_2_route_eco.odb $(ORFS_RESULTS)/5_2_route.odb
 	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

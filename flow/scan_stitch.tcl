@@ -126,5 +126,42 @@ foreach net [lsort -unique $ties] {
 }
 puts "scan_stitch: $removed tie cells removed"
 
+# Buffer the scan ports that meet a flop directly
+# buffer_ports ran before the chains existed, so a port whose old net had no load got no buffer.
+set db [ord::get_db]
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {scan_in\[*} $name] && ![string match {scan_out\[*} $name]} continue
+  set net [$bterm getNet]
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend logic $iterm }
+  }
+  if {![llength $logic]} continue
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$label]
+  set inner [odb::dbNet_create $block port_net_$label]
+  if {[string match scan_in* $name]} {
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set location [$bterm getFirstPinLocation]
+  $buffer setLocation [lindex $location 1] [lindex $location 2]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "scan_stitch: $buffered scan ports buffered"
+
 # Connect the supplies of the buffers that timing-driven placement added
 global_connect
