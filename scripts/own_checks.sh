@@ -30,6 +30,7 @@ check() {
 }
 
 check scan_shift python3 scripts/scan_shift.py --netlist "$results/6_final.v"
+check rtl_lockstep python3 scripts/rtl_lockstep.py --netlist "$results/6_final.v"
 check four_state python3 scripts/four_state.py
 check gather_latency python3 scripts/gather_latency.py
 check slvt python3 scripts/count_slvt.py "$results/6_final.odb"
