@@ -64,7 +64,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$changed} break
 }
 set f [open $::env(PCD_OUT)/eco_swaps.txt w]
-puts $f [join $swapped "\n"]
+foreach swap $swapped { puts $f $swap }
 close $f
 puts "eco: [llength $swapped] swaps in all, listed in eco_swaps.txt"
 
@@ -76,4 +76,8 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-orfs_write_db $::env(PCD_OUT)/5_2_route_eco.odb
+# Leave the database alone: extraction has dropped the router's patches from the wires in
+# memory, so eco_apply.tcl makes the swaps on the routed database as it was read.
+set f [open $::env(PCD_OUT)/eco.summary w]
+puts $f "swaps [llength $swapped] slew_violations [sta::max_slew_violation_count]"
+close $f

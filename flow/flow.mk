@@ -125,7 +125,8 @@ CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT
   $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc
 GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk
 ROUTE_INPUTS = $(PCD_ROOT)/flow/backend.mk
-ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc
+ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/flow/eco_apply.tcl \
+  $(PCD_ROOT)/constraints/pcd_top_func.sdc
 FINISH_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/layer_rc.tcl
 
 .PHONY: cts grt route eco finish
@@ -162,7 +163,8 @@ endef
 # ECO on the routed database: faster drivers for the nets that detailed routing left slow, then the fillers
 $(PCD_BUILD)/eco.done: $(PCD_BUILD)/route.done $(PCD_BUILD)/stamps/eco.hash
 	mkdir -p $(PCD_BUILD)/eco
-	$(call pcd_run_back,eco.tcl,5_2_eco,$(PCD_BUILD)/eco/5_2_route_eco.odb,PCD_OUT=$(PCD_BUILD)/eco)
+	$(call pcd_run_back,eco.tcl,5_2_eco,$(PCD_BUILD)/eco/eco.summary,PCD_OUT=$(PCD_BUILD)/eco)
+	$(call pcd_run_back,eco_apply.tcl,5_2_eco_apply,$(PCD_BUILD)/eco/5_2_route_eco.odb,PCD_OUT=$(PCD_BUILD)/eco)
 	cp $(PCD_BUILD)/eco/5_2_route_eco.odb $(ORFS_RESULTS)/5_2_route.odb
 	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
