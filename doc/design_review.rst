@@ -68,7 +68,7 @@ First round
      - Only M6 crosses a bank east-west, and a 256-bit weight-write bus crossed bank 1.
      - minor
      - M6 straps stay sparse over banks. The write assembly register sits beside the weight bank, and 32-bit words cross the clock domains.
-     - Runs *Clock tree, first pass* and *First full pass to GDS* (runs/): global routing had no overflow on any layer, and about 27% of M6 is used over banks 1, W and 2 (99th percentile of gcells 67%), from ``scripts/congestion_map.py``.
+     - Runs *Clock tree, first pass*, *First full pass to GDS* and *Second full pass, from a clean checkout* (runs/): global routing had no overflow on any layer, and about 27% of M6 is used over banks 1, W and 2 (99th percentile of gcells 67 to 79%), from ``scripts/congestion_map.py``.
    * - R11
      - SRAM inputs miss their 50 ps hold at the fast corner by about 17 ps on a balanced tree.
      - minor

@@ -16,3 +16,5 @@ clock-tree-1,pcd_top RTL (LANES = 16; registered ring-guard compare),global rout
 first-full-pass,pcd_top RTL of commit 4f1ffe0,clock tree with repair,0.00014,0.0,0.020,not read,not run,
 first-full-pass,pcd_top RTL of commit 4f1ffe0,global route with repair,-0.0021,-0.0046,0.020,0,not run,
 first-full-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF hold),0.0073,0.0,0.0004,0,0 DRC; 1 router marker,8244
+second-full-pass,pcd_top RTL of commit 4f1ffe0,global route with repair,-0.00097,-0.0019,0.020,0,not run,
+second-full-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF hold),0.0106,0.0,0.0038,0,0 DRC; 0 router markers,8286
