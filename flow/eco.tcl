@@ -23,6 +23,7 @@ puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violat
 
 # Speed up the drivers of slow nets by a faster threshold voltage of the same footprint
 # A swap leaves the wires as they are, so nothing is routed again. RVT goes to LVT, and LVT to SLVT.
+# Flops, clock gates and clock buffers are left alone (Vt plan: they are LVT).
 # The session's transition limit is 90% of the specification's 320 ps, as a margin against the
 # sign-off extraction.
 set_max_transition 288 [current_design]
@@ -53,6 +54,14 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
+    # Flops, clock gates and the clock tree keep the Vt plan's LVT: only combinational
+    # data drivers are swapped.
+    if {[[$inst getMaster] isSequential] || [string match ICG* $master]} continue
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_net 1 }
+    }
+    if {$clock_net || [string match clk* $name]} continue
     if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavor]} continue
     set faster [$db findMaster ${base}_ASAP7_75t_[expr {$flavor eq "R" ? "L" : "SL"}]]
     if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} continue
