@@ -11,6 +11,9 @@ estimate_parasitics -placement
 # Hang the SRAM clock pins on the register tree
 source $::env(PCD_ROOT)/flow/sram_clock.tcl
 
+# Move clock sinks that the tree builder left far from their leaf buffer
+source $::env(PCD_ROOT)/flow/clock_sinks.tcl
+
 puts "post_cts: before repair"
 report_worst_slack -max
 report_worst_slack -min
