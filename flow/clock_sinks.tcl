@@ -74,3 +74,6 @@ foreach entry $far {
     [$leaf getName] [expr {$distance / $dbu}] $arrival [$best getName] [expr {$best_distance / $dbu}] $best_arrival]
 }
 puts "clock_sinks: $moved sinks moved"
+
+# The moved pins change the nets, so estimate their wires again before the repair
+estimate_parasitics -placement
