@@ -14,15 +14,14 @@ seven SRAMs (five fakeram7_256x256, two fakeram7_256x32).
 The design is not signed off. The second full pass ran `make signoff` from a
 clean checkout, from synthesis to the GDS, the whole `signoff run` and the
 project's own checks (run record *Second full pass, from a clean checkout*).
-The sign-off ended in SIGNOFF FAIL with 25 checks passed: `clocks` and `rtl`
+Its ECO was then redone so that flops stay LVT, and the recorded sign-off run
+on that layout (run record *Second pass: ECO without flop swaps, recorded
+sign-off*) ended in SIGNOFF OPEN with 25 checks passed: `clocks` and `rtl`
 are open on `signoff/pending` (one clock pin at 69.6 ps against the 60 ps
-clock slew limit at TT, and the `rtl` tool fault), and `record` fails because
-`runs/signoff.csv` still holds the first pass's figures and no `--record` run
-has been made on the new layout. Setup and hold are met in both modes at
-every corner, IR drop is 1.39%, there is no slew miss, no router marker, no
-DRC violation, and LVS passes. Of the own checks, the floorplan check fails
-on flops that the ECO swapped to SLVT. The design is flat, so there is no
-hierarchy to time across.
+clock slew limit at TT, and the `rtl` tool fault). Setup and hold are met in
+both modes at every corner, IR drop is 1.39%, there is no slew miss, no
+router marker, no DRC violation, and LVS passes. All six own checks pass. The
+design is flat, so there is no hierarchy to time across.
 
 The RTL is frozen at commit 6ec034d (the RTL of commit 4f1ffe0): 54,032 cells
 and 21,201 um2 at synthesis, a die of 387.504 x 129.168 um at 46% starting
@@ -31,9 +30,10 @@ failing test.
 
 ## Targets and results
 
-Figures from the sign-off run and the own checks of the second full pass
-(`make signoff` in a clean clone, run *Second full pass, from a clean
-checkout*, flow of commit 5c66752), unless a row names the first pass.
+Figures from the recorded sign-off run and the own checks on the second
+pass's layout (run *Second pass: ECO without flop swaps, recorded sign-off*,
+flow of commit 304087f, `runs/signoff.csv`), unless a row names the first
+pass.
 
 | target | limit | result | from |
 |---|---|---|---|
@@ -50,8 +50,8 @@ checkout*, flow of commit 5c66752), unless a row names the first pass.
 | standard cells | about 50,000 | 54,025 at synthesis, 49,928 logic cells; 63,888 placed with clock and hold buffers | signoff size and placement |
 | outline | 3:1, long side east-west | 387.504 x 129.168 um, aspect 3.0000 | own floorplan check, signoff goals |
 | starting utilization | 46% | 46.07% | own floorplan check |
-| pin sides and SRAM orientation | as planned | fails on SLVT flops that the ECO swapped; outline, pins and SRAMs as planned in the first pass | own floorplan check |
-| SLVT share of standard cells | at most 25% | 0.02% | own SLVT count on the final database |
+| pin sides and SRAM orientation | as planned | pass: pins, SRAM places and orientations, 16 chains, flops LVT | own floorplan check on the final database |
+| SLVT share of standard cells | at most 25% | 0.01% (9 cells, all from the ECO) | own SLVT count on the final database |
 | gather latency | at most 4 cycles | 4 to 4 over 173 gathers | own gather latency check |
 | control outputs after either reset | never unknown | pass, both orders | own four-state check |
 | scan shift through 16 chains | every chain | pass, 8,241 flops, chains of 89 to 545 | own scan shift check on the final netlist |
@@ -89,7 +89,9 @@ read `flow/backend.mk` as well, so that changing them reruns only those
 stages. The `eco` stage works on the routed database: it swaps the drivers of
 nets that are still over 288 ps (90% of the 0.32 ns limit) on the extracted
 wires to a faster threshold voltage of the same footprint, so that no wire
-changes, and then places the fillers. Every flow run here used 8 threads (`PCD_THREADS`, which is part of
+changes (flops, clock gates and clock buffers stay LVT), and then places the
+fillers. After the clock tree, `flow/clock_sinks.tcl` moves any clock sink
+more than 30 um from its leaf buffer to the nearest leaf of the same tree. Every flow run here used 8 threads (`PCD_THREADS`, which is part of
 each stage's input hash), and placement repeats exactly at a fixed thread
 count. `build/` holds every result and is never committed.
 
@@ -130,16 +132,17 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 Each sign-off miss has a row in `signoff/pending`. In short:
 
 - One clock pin, `u_control/u_list_l0/head_entry[10]$_DFFE_PP_/CLK`, has
-  69.6 ps of clock slew at TT against 60 ps. Its leaf beside the list banks
-  was not diagnosed.
+  69.6 ps of clock slew at TT against 60 ps; every other clock pin is under
+  29 ps. The tree builder put the flop on a leaf buffer 50 um away.
+  `flow/clock_sinks.tcl` now moves such sinks to the nearest leaf after the
+  tree; the routed pass with it had not finished when this was written.
 - The `rtl` check answers differently on two layouts of one synthesized
-  netlist (tool row, seen with signoff 1.6 and 1.6d). `scripts/rtl_lockstep.py`
-  stands in for it and passes on the final netlist.
-- `record` fails: `runs/signoff.csv` holds the first pass's figures, and a
-  `signoff run --record` on the second pass's layout has not been made.
-- The own floorplan check fails because the ECO swapped flops to SLVT to speed
-  their QN nets (10 swaps to SLVT). The ECO must leave flops at LVT.
-- The hold buffers after the tree grew from 4,528 to 6,062, and the cause was
-  not traced. A smaller hold margin than 20 ps was not tried.
+  netlist (tool row, seen with signoff 1.6 and 1.6d, and again on the
+  recorded run). `scripts/rtl_lockstep.py` stands in for it and passes on the
+  final netlist.
+- Most hold buffers sit on scan links: of 8,785 in the global-route database,
+  5,927 drive a flop's scan input. Why the count after the tree grew from
+  4,528 to 6,062 between the passes was not traced, and a smaller hold margin
+  than 20 ps was not tried.
 - At 16 lanes the block carries 18.9 frames/s of 4K, not 30 (specification,
   sections Size and Throughput budget).
