@@ -78,3 +78,11 @@ In this pass's global-route database, 8,785 instances carry the repair's
 buffers sit on the scan links from one flop's output to the next flop's scan
 input, which have no logic and see the tree's skew at FF. Why the count after
 the tree grew from 4,528 (first pass) to 6,062 was not traced further.
+
+Hand-off views
+--------------
+
+``make views`` on the same final database (``VIEWS_THREADS`` 4) wrote the
+seven views into ``build/views/`` and passed its own output check in 171 s:
+GDS, LEF, Liberty at SS and at FF (each in a session of its own, from the SDC
+less its one ``set_driving_cell`` line), netlist, SPEF and SDC.
