@@ -19,3 +19,5 @@ first-full-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF h
 second-full-pass,pcd_top RTL of commit 4f1ffe0,global route with repair,-0.00097,-0.0019,0.020,0,not run,
 second-full-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF hold),0.0106,0.0,0.0038,0,0 DRC; 0 router markers,8286
 second-pass-record,pcd_top RTL of commit 4f1ffe0,sign-off after the ECO without flop swaps (func SS setup; func FF hold),0.0106,0.0,0.0038,0,0 DRC; 0 router markers,8286
+third-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF hold),0.0121,0.0,0.0035,0,0 DRC; 0 router markers,8290
+third-pass,pcd_top RTL of commit 4f1ffe0,global route with repair,-0.00029,not read,0.020,0,not run,

@@ -11,17 +11,15 @@ seven SRAMs (five fakeram7_256x256, two fakeram7_256x32).
 
 ![Routed pcd_top](runs/pcd_top_routed_pass2.png)
 
-The design is not signed off. The second full pass ran `make signoff` from a
-clean checkout, from synthesis to the GDS, the whole `signoff run` and the
-project's own checks (run record *Second full pass, from a clean checkout*).
-Its ECO was then redone so that flops stay LVT, and the recorded sign-off run
-on that layout (run record *Second pass: ECO without flop swaps, recorded
-sign-off*) ended in SIGNOFF OPEN with 25 checks passed: `clocks` and `rtl`
-are open on `signoff/pending` (one clock pin at 69.6 ps against the 60 ps
-clock slew limit at TT, and the `rtl` tool fault). Setup and hold are met in
-both modes at every corner, IR drop is 1.39%, there is no slew miss, no
-router marker, no DRC violation, and LVS passes. All six own checks pass. The
-design is flat, so there is no hierarchy to time across.
+The design is not signed off. The third pass ran the flow from a clean
+checkout, from synthesis to the GDS, then the whole `signoff run` and the
+project's own checks (run record *Third pass, from a clean checkout, with the
+clock sink move*). The last whole sign-off run on that layout ended in
+SIGNOFF OPEN with 27 checks passed, `record` among them: only `rtl`
+is open, on its tool row in `signoff/pending`. Setup and hold are met in both modes at every corner,
+the worst clock slew is 25.3 ps, IR drop is 1.39%, there is no slew miss, no
+router marker, no DRC violation, and LVS passes. All six own checks pass.
+The design is flat, so there is no hierarchy to time across.
 
 The RTL is frozen at commit 6ec034d (the RTL of commit 4f1ffe0): 54,032 cells
 and 21,201 um2 at synthesis, a die of 387.504 x 129.168 um at 46% starting
@@ -30,28 +28,27 @@ failing test.
 
 ## Targets and results
 
-Figures from the recorded sign-off run and the own checks on the second
-pass's layout (run *Second pass: ECO without flop swaps, recorded sign-off*,
-flow of commit 304087f, `runs/signoff.csv`), unless a row names the first
-pass.
+Figures from the recorded sign-off run and the own checks of the third pass
+(run *Third pass, from a clean checkout, with the clock sink move*, flow of
+commit 8c0a5d1, `runs/signoff.csv`), unless a row names another pass.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +10.6, +145.5, +215.9 ps | signoff slack |
-| hold, functional mode (SS, TT, FF) | 0 ps | +22.7, +10.7, +3.8 ps | signoff slack |
-| SRAM input hold at FF (review finding R11) | 0 ps | +17.7 ps worst (bank 3) | signoff slack, `func/FF/sta.tsv` |
-| shift mode setup (SS) | 0 ps, 5 ns | +2042 ps | signoff slack |
-| shift mode hold (SS, TT, FF) | 0 ps | +22.7, +10.7, +3.8 ps | signoff slack |
-| clock tree | port registers within 5% or 30 ps of the mean | latency 369 ps, skew 107 ps, port skew 68 ps; clock slew 69.6 ps at one pin at TT against 60 ps, open | signoff clocks |
+| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +12.1, +143.9, +212.3 ps | signoff slack |
+| hold, functional mode (SS, TT, FF) | 0 ps | +22.6, +10.6, +3.5 ps | signoff slack |
+| SRAM input hold at FF (review finding R11) | 0 ps | +13.3 ps worst (bank 3) | signoff slack, `func/FF/sta.tsv` |
+| shift mode setup (SS) | 0 ps, 5 ns | +2051 ps | signoff slack |
+| shift mode hold (SS, TT, FF) | 0 ps | +22.6, +10.6, +3.5 ps | signoff slack |
+| clock tree | port registers within 5% or 30 ps of the mean | latency 368 ps, skew 134 ps, port skew 23 ps in the functional mode (limit 45) and 97 ps in shift (limit 250); clock slew 25.3 ps worst at TT (limit 60) | signoff clocks |
 | throughput, cycles per pixel x lanes | at most 96 | 86.6 (5411 cycles per 1000 pixels, 16 lanes) | bench `test=workload` |
 | level-2 windows positive in the workload | at least 40 permille | 49 | bench `test=workload` |
 | level-1 windows passing in the workload | at least 250 permille | 300 | bench `test=workload` |
 | lanes | 16 to 32 | 16 | specification, section Size |
-| standard cells | about 50,000 | 54,025 at synthesis, 49,928 logic cells; 63,888 placed with clock and hold buffers | signoff size and placement |
+| standard cells | about 50,000 | 54,025 at synthesis, 49,928 logic cells; 63,838 placed with clock and hold buffers | signoff size and placement |
 | outline | 3:1, long side east-west | 387.504 x 129.168 um, aspect 3.0000 | own floorplan check, signoff goals |
 | starting utilization | 46% | 46.07% | own floorplan check |
 | pin sides and SRAM orientation | as planned | pass: pins, SRAM places and orientations, 16 chains, flops LVT | own floorplan check on the final database |
-| SLVT share of standard cells | at most 25% | 0.01% (9 cells, all from the ECO) | own SLVT count on the final database |
+| SLVT share of standard cells | at most 25% | 0.01% (6 cells, all from the ECO) | own SLVT count on the final database |
 | gather latency | at most 4 cycles | 4 to 4 over 173 gathers | own gather latency check |
 | control outputs after either reset | never unknown | pass, both orders | own four-state check |
 | scan shift through 16 chains | every chain | pass, 8,241 flops, chains of 89 to 545 | own scan shift check on the final netlist |
@@ -59,7 +56,7 @@ pass.
 | mutants | signoff's bars | 29 of 30 caught, 20 of 20 in control logic; one survivor argued equivalent | signoff mutants |
 | power at 1.1 GHz, workload | none set | 78.2 mW, of which 54.8 mW the SRAMs | signoff power |
 | static IR drop | 2.5% per rail | 1.39% worst rail (first pass 4.70%) | signoff ir |
-| signal layers | M1 to M7 | M2 to M7 used, M7 2,828 um | signoff routing |
+| signal layers | M1 to M7 | M2 to M7 used, M7 2,579 um | signoff routing |
 | DRC, LVS | clean | 0 DRC violations; LVS pass (metal traced to cell pins, no device deck for ASAP7) | signoff drc, lvs |
 | router rules | no marker | none | signoff routing |
 
@@ -131,15 +128,12 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 
 Each sign-off miss has a row in `signoff/pending`. In short:
 
-- One clock pin, `u_control/u_list_l0/head_entry[10]$_DFFE_PP_/CLK`, has
-  69.6 ps of clock slew at TT against 60 ps; every other clock pin is under
-  29 ps. The tree builder put the flop on a leaf buffer 50 um away.
-  `flow/clock_sinks.tcl` now moves such sinks to the nearest leaf after the
-  tree; the routed pass with it had not finished when this was written.
 - The `rtl` check answers differently on two layouts of one synthesized
   netlist (tool row, seen with signoff 1.6 and 1.6d, and again on the
-  recorded run). `scripts/rtl_lockstep.py` stands in for it and passes on the
+  recorded runs of the second and third passes). `scripts/rtl_lockstep.py` stands in for it and passes on the
   final netlist.
+- The clock skew grew from 107 ps (second pass) to 134 ps (third pass)
+  with the same tree; the cause was not traced.
 - Most hold buffers sit on scan links: of 8,785 in the global-route database,
   5,927 drive a flop's scan input. Why the count after the tree grew from
   4,528 to 6,062 between the passes was not traced, and a smaller hold margin
