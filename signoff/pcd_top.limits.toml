@@ -66,6 +66,13 @@ output_ns = [0.0, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
+[[timing.port]]
+name = "hresetn"                # AHB reset: released on hclk and used as the hclk domain's synchronous reset
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
 # Scan shift mode: every timed port, scan ports included, at 40% of the 5 ns period.
 [[timing.port]]
 name = "*"
@@ -88,6 +95,13 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 2.99
 max = 3.01
+
+# Outline fixed at RTL freeze: 387.504 x 129.168 um, the frozen RTL's cells and
+# SRAMs at 46% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 50040
+max = 50060
 
 # Throughput: the workload run sustains one input pixel every 96/lanes cycles,
 # with at least 4% of level-2 windows positive and a quarter of level-1 candidates passing.

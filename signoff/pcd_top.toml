@@ -66,9 +66,3 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; the subordinate treats BUSY as IDLE, as a zero-wait subordinate may"
 
-# hresetn is released on hclk and used directly as the synchronous reset of the
-# hclk domain, so it is timed with the AHB budget.
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.25]
