@@ -96,11 +96,16 @@ module pcd_activation #(
     end
   end
 
+  // Sign-extend after the register, so that no flop holds a copy of the sign
+  logic signed [ACC_WIDTH-1:0] result_sum;
+
   always_ff @(posedge clk) begin
     if (sum_valid && sum_output) begin
       result_level <= sum_level;
-      result_score <= 32'(sum_value0);
+      result_sum <= sum_value0;
     end
   end
+
+  assign result_score = 32'(result_sum);
 
 endmodule

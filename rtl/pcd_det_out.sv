@@ -15,7 +15,7 @@ module pcd_det_out (
   localparam int DEPTH = 4;
 
   // Entry 0 drives the port directly, so the record stays put until it is taken.
-  logic [63:0] entry_record [DEPTH];
+  logic [DEPTH-1:0][63:0] entry_record;
   logic [DEPTH-1:0] entry_valid;
 
   logic take;

@@ -72,7 +72,7 @@ module pcd_dot_array #(
   logic       read_chunk;
   logic       read_pass;
   logic       read_release;
-  logic [TAG_WIDTH-1:0] read_tag;
+  logic [TAG_WIDTH-2:0] read_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +89,7 @@ module pcd_dot_array #(
     read_chunk <= issue_chunk;
     read_pass <= issue_pass;
     read_release <= issue_release;
-    read_tag <= {issue_context, issue_level, issue_layer, issue_first, issue_last, issue_pair,
+    read_tag <= {issue_level, issue_layer, issue_first, issue_last, issue_pair,
                  issue_neuron, issue_output, issue_layer_end};
   end
 
@@ -184,7 +184,7 @@ module pcd_dot_array #(
   end
 
   always_ff @(posedge clk) begin
-    tag[0] <= read_tag;
+    tag[0] <= {read_context, read_tag};
     for (int i = 1; i < TAG_STAGES; i++) begin
       tag[i] <= tag[i-1];
     end
@@ -237,6 +237,8 @@ module pcd_dot_array #(
     endcase
   end
 
+  logic signed [HALF_WIDTH-1:0] sum_high;
+
   // Accumulate stage registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,8 +259,11 @@ module pcd_dot_array #(
     sum_layer_end <= tree_layer_end;
     sum_shift <= shift_next;
     sum_value0 <= value0_next;
-    sum_value1 <= ACC_WIDTH'(high_sum);
+    sum_high <= high_sum;
   end
+
+  // Sign-extend the upper half after its register, so that no flop holds a copy of the sign
+  assign sum_value1 = ACC_WIDTH'(sum_high);
 
   assign array_busy = read_valid | (|tag_valid) | sum_valid;
 

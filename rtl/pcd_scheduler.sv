@@ -309,12 +309,17 @@ module pcd_scheduler (
     end
   end
 
+  // One register serves both lists, since only the push valid tells them apart
+  logic [31:0] push_entry;
+
   always_ff @(posedge clk) begin
     if (retire_push) begin
-      l1_push_entry <= child_entry;
-      l0_push_entry <= child_entry;
+      push_entry <= child_entry;
     end
   end
+
+  assign l1_push_entry = push_entry;
+  assign l0_push_entry = push_entry;
 
   // Queue detection and end-of-stripe records
   always_ff @(posedge clk) begin
@@ -388,17 +393,18 @@ module pcd_scheduler (
   logic return_l0;
   logic return_output;
 
+  // A level-1 issue pops the level-1 list and reserves level-0 credit in the same cycle
+  assign reserve_l0 = l1_pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_l1     <= 1'b0;
-      reserve_l0     <= 1'b0;
       reserve_output <= 1'b0;
       return_l1      <= 1'b0;
       return_l0      <= 1'b0;
       return_output  <= 1'b0;
     end else begin
       reserve_l1     <= issue_l2;
-      reserve_l0     <= issue_l1;
       reserve_output <= issue_l0 | end_of_stripe;
       return_l1      <= release_l1;
       return_l0      <= release_l0;
