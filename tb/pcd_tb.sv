@@ -316,6 +316,12 @@ module pcd_tb;
     endcase
   endfunction
 
+  function automatic string taken_name(input logic taken);
+    if (taken)
+      return "taken";
+    return "not taken";
+  endfunction
+
   // Register access helpers
   task automatic write_okay(input logic [13:0] address, input logic [31:0] data);
     int resp;
@@ -1085,11 +1091,78 @@ module pcd_tb;
     finish_case();
   endtask
 
+  // One transfer with hresetn held for its minimum length from a given hclk cycle of it
+  task automatic ahb_reset_during(input int kind, input int cycle, input logic [31:0] value, output int resp,
+                                  output int answer, output logic [31:0] answer_data);
+    answer = RESET;
+    answer_data = 32'h0;
+    hclk_step();
+    fork
+      begin
+        if (cycle < 0)
+          repeat (-cycle) hclk_step();
+        case (kind)
+          0: u_ahb.push(1'b0, THRESH_L2, 32'h0);
+          1: u_ahb.push(1'b1, THRESH_L2, value);
+          default: u_ahb.push(1'b1, weight_address(201, 7), value);
+        endcase
+        u_ahb.run(1'b1);
+        resp = u_ahb.op_resp[0];
+      end
+      begin
+        if (cycle > 0)
+          repeat (cycle) hclk_step();
+        hresetn <= 1'b0;
+        repeat (8) hclk_step();
+        hresetn <= 1'b1;
+      end
+
+      // Record an answer given up to the edge that samples hresetn low. The manager drops a response
+      // in that last cycle, but the block had already answered, so the write must have taken effect.
+      begin
+        if (cycle > 0) begin
+          @(posedge hclk);
+          for (int step = 2; step <= cycle + 1 && answer == RESET; step++) begin
+            @(negedge hclk);
+            if (ahb_hresp === 1'b1) begin
+              answer = ERROR;
+            end else if (ahb_hreadyout === 1'b1) begin
+              answer = OKAY;
+              answer_data = ahb_hrdata;
+            end
+          end
+        end
+      end
+    join
+  endtask
+
+  // Check what hresetn must leave alone
+  task automatic check_after_hresetn(input logic enable, input string what);
+    logic [31:0] status;
+
+    check_register(HSTATUS, 32'h0, what);
+    check_register(CTRL, {31'h0, enable}, what);
+    read_okay(STATUS, status);
+    if (status[1] !== 1'b0)
+      fail($sformatf("%s: STATUS.ROW_ERROR set (STATUS 0x%08h)", what, status));
+  endtask
+
   // AHB reset alone
   task automatic test_ahb_reset();
     logic [255:0] pattern;
+    logic [255:0] current;
+    logic [255:0] neighbour;
+    logic [255:0] readback;
     logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] other_value;
     int resp;
+    int cut_resp;
+    int answer;
+    int length;
+    string kinds [3] = '{"register read", "register write", "weight commit"};
+    string what;
 
     load_case("reset");
     watchdog_ns = 600.0e3;
@@ -1115,6 +1188,64 @@ module pcd_tb;
     check_register(THRESH_L2, shadow_thresh[0] ^ 32'h1, "write in the first cycle after hresetn");
     check_register(STRIPE_ROWS, shadow_stripe_rows, "write presented in hresetn");
     write_okay(THRESH_L2, shadow_thresh[0]);
+
+    // Measure a plain register read
+    u_ahb.push(1'b0, THRESH_L2, 32'h0);
+    u_ahb.run();
+    length = u_ahb.op_waits[0];
+    $display("A register read takes %0d hclk cycles", length);
+
+    // Reset in each cycle of a read and a write inside the stripe, then a transfer in the first cycle.
+    // The stream waits for the bus before the next stripe, so the thresholds are restored before it opens.
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int cycle = -1; cycle <= length + 2; cycle++) begin
+        old_value = 32'h2400_0000 + 32'(kind * 256 + cycle + 16);
+        new_value = old_value ^ 32'h0F0F_0000;
+        other_value = ~old_value;
+        what = $sformatf("%s with hresetn from hclk cycle %0d", kinds[kind], cycle);
+        write_okay(THRESH_L2, old_value);
+        write_okay(THRESH_L1, kind == 0 ? other_value : old_value);
+
+        ahb_reset_during(kind, cycle, new_value, cut_resp, answer, data);
+        if (cut_resp == ERROR || answer == ERROR)
+          fail($sformatf("%s ended with ERROR", what));
+        if (cycle <= 0 && (cut_resp != RESET || answer != RESET))
+          fail($sformatf("%s was taken while hresetn was low", what));
+        if (kind == 0 && cut_resp == OKAY && u_ahb.op_rdata[0] !== old_value)
+          fail($sformatf("%s returned 0x%08h, expected 0x%08h", what, u_ahb.op_rdata[0], old_value));
+        if (kind == 0 && answer == OKAY && data !== old_value)
+          fail($sformatf("%s answered 0x%08h before the reset, expected 0x%08h", what, data, old_value));
+
+        // Send the first transfer in the first cycle after the release
+        if (kind == 0) begin
+          u_ahb.read(THRESH_L1, data, resp, 1'b1);
+          if (resp != OKAY || data !== other_value)
+            fail($sformatf("%s: first read after it gave %s 0x%08h, expected OKAY 0x%08h", what,
+                           response_name(resp), data, other_value));
+          check_register(THRESH_L2, old_value, what);
+          $display("%s: answer %s, first read OKAY", what, response_name(answer));
+        end else begin
+          u_ahb.write(THRESH_L1, other_value, resp, 1'b1);
+          if (resp != OKAY)
+            fail($sformatf("%s: first write after it ended with %s", what, response_name(resp)));
+          check_register(THRESH_L1, other_value, {what, ", first write after it"});
+          read_okay(THRESH_L2, data);
+          if (data !== old_value && data !== new_value)
+            fail($sformatf("%s: THRESH_L2 reads 0x%08h, neither 0x%08h nor 0x%08h", what, data, old_value,
+                           new_value));
+          if (cycle <= 0 && data !== old_value)
+            fail($sformatf("%s: write not taken reached THRESH_L2 (0x%08h)", what, data));
+          if ((cut_resp == OKAY || answer == OKAY) && data !== new_value)
+            fail($sformatf("%s: write answered OKAY left THRESH_L2 at 0x%08h, expected 0x%08h", what, data,
+                           new_value));
+          $display("%s: answer %s, write %s, first write OKAY", what, response_name(answer),
+                   taken_name(data === new_value));
+        end
+        check_after_hresetn(1'b1, what);
+      end
+    end
+    write_okay(THRESH_L2, shadow_thresh[0]);
+    write_okay(THRESH_L1, shadow_thresh[1]);
     give_bus();
 
     // Reset in the second stripe, then read in the first cycle
@@ -1142,24 +1273,47 @@ module pcd_tb;
     write_word(201, pattern);
     check_word(201, pattern, "reload after hresetn");
 
-    // Weight commit cut by hresetn in its data phase
-    for (int part = 0; part < 7; part++)
-      write_okay(weight_address(201, part), ~pattern[32 * part +: 32]);
-    hclk_step();
-    fork
-      begin
-        u_ahb.push(1'b1, weight_address(201, 7), ~pattern[255:224]);
-        u_ahb.run(1'b1);
-        resp = u_ahb.op_resp[0];
-      end
-      begin
-        hclk_step();
-        hresetn <= 1'b0;
-        repeat (8) hclk_step();
-        hresetn <= 1'b1;
-      end
-    join
-    $display("Commit with hresetn in its data phase: %s", response_name(resp));
+    // Reset in each cycle of a weight commit, then part 7 again in the first cycle
+    current = pattern;
+    length = u_ahb.op_waits[7];
+    $display("A weight commit takes %0d hclk cycles", length);
+    neighbour = {8{32'h2020_2020}};
+    write_word(202, neighbour);
+    for (int cycle = -1; cycle <= length + 2; cycle++) begin
+      pattern = {32'h7, 32'h6, 32'h5, 32'h4, 32'h3, 32'h2, 32'h1, 32'h0} ^ {8{32'(cycle + 16) << 16}};
+      what = $sformatf("%s with hresetn from hclk cycle %0d", kinds[2], cycle);
+      for (int part = 0; part < 7; part++)
+        write_okay(weight_address(201, part), pattern[32 * part +: 32]);
+
+      ahb_reset_during(2, cycle, pattern[255:224], cut_resp, answer, data);
+      if (cut_resp == ERROR || answer == ERROR)
+        fail($sformatf("%s ended with ERROR", what));
+      if (cycle <= 0 && (cut_resp != RESET || answer != RESET))
+        fail($sformatf("%s was taken while hresetn was low", what));
+      u_ahb.write(weight_address(201, 7), pattern[255:224], resp, 1'b1);
+      if (resp != ERROR)
+        fail($sformatf("%s: part 7 in the first cycle after it ended with %s, expected ERROR", what,
+                       response_name(resp)));
+
+      // Expect the whole word old or new, new after an answer, old if not taken
+      read_word(201, readback);
+      if (readback !== current && readback !== pattern)
+        fail($sformatf("%s: weight word 201 reads %064h, neither the old nor the new word", what, readback));
+      if (cycle <= 0 && readback !== current)
+        fail($sformatf("%s: commit not taken reached the bank", what));
+      if ((cut_resp == OKAY || answer == OKAY) && readback !== pattern)
+        fail($sformatf("%s: commit answered OKAY did not reach the bank", what));
+      check_word(202, neighbour, what);
+      $display("%s: answer %s, commit %s, part 7 after it ERROR", what, response_name(answer),
+               taken_name(readback === pattern));
+
+      // Load the next word in full
+      current = ~pattern;
+      write_word(201, current);
+      check_word(201, current, {what, ", next word"});
+      check_after_hresetn(1'b0, what);
+    end
+
     pattern = {8{32'h1357_9BDF}};
     write_word(201, pattern);
     check_word(201, pattern, "reload after hresetn in a commit");
