@@ -36,8 +36,9 @@ ci:
 # Whole sign-off on the final layout, then the project's own checks
 SIGNOFF_THREADS ?= 8
 
+# The run records its figures in runs/signoff.csv, to be committed with the layout that made them.
 signoff: finish
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full; status=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/full; status=$$?; \
 	  bash scripts/own_checks.sh || status=1; exit $$status
 
 checks: finish

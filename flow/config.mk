@@ -28,6 +28,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PCD_SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PCD_SRAM_LIBS)
 
 # Synthesis
+export SYNTH_SCRIPT = $(PCD_ROOT)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE :=
@@ -51,7 +52,7 @@ export POST_DETAIL_PLACE_TCL = $(PCD_ROOT)/flow/supply_connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 18
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree and repair

@@ -37,7 +37,7 @@ endef
 .PHONY: synth floorplan place place-ci place-image early check-floorplan FORCE
 FORCE:
 
-SYNTH_INPUTS = $(PCD_RTL) $(PCD_ROOT)/constraints/pcd_top_func.sdc $(PCD_ROOT)/flow/config.mk
+SYNTH_INPUTS = $(PCD_RTL) $(PCD_ROOT)/constraints/pcd_top_func.sdc $(PCD_ROOT)/flow/config.mk $(PCD_ROOT)/flow/synth.tcl
 FLOORPLAN_INPUTS = $(PCD_ROOT)/flow/floorplan.py $(PCD_ROOT)/flow/pins.tcl $(PCD_ROOT)/flow/pdn.tcl \
   $(PCD_ROOT)/flow/scan_swap.tcl
 PLACE_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl $(PCD_ROOT)/flow/supply_connect.tcl $(PCD_ROOT)/flow/place_report.tcl $(PCD_ROOT)/flow/vt_swap.tcl $(PCD_ROOT)/scripts/count_slvt.py
@@ -107,10 +107,12 @@ check-floorplan: $(PCD_BUILD)/place.done
 
 # Picture of the placed layout
 $(PCD_BUILD)/place/placed.png: $(PCD_BUILD)/place.done
-	PCD_ODB=$(ORFS_RESULTS)/3_place.odb PCD_DEF=$(PCD_BUILD)/place/placed.def \
-	  openroad -exit -no_splash $(PCD_ROOT)/flow/write_def.tcl
-	klayout -zz -rd def_file=$(PCD_BUILD)/place/placed.def -rd png=$@ -r $(PCD_ROOT)/flow/layout_image.py
-	@test -s $@
+	mkdir -p $(dir $@)
+	rm -f $@
+	PCD_ODB=$(ORFS_RESULTS)/3_place.odb PCD_SHAPES=$(PCD_BUILD)/place/placed.json \
+	  openroad -python -exit -no_splash $(PCD_ROOT)/flow/layout_shapes.py
+	klayout -zz -rd shapes=$(PCD_BUILD)/place/placed.json -rd png=$@ -r $(PCD_ROOT)/flow/layout_image.py
+	@test -s $@ || { echo "place-image: ERROR: no $@"; exit 1; }
 
 place-image: $(PCD_BUILD)/place/placed.png
 
@@ -122,7 +124,8 @@ ORFS_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)"
 
 CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT)/flow/post_cts.tcl \
-  $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/flow/clock_sinks.tcl $(PCD_ROOT)/constraints/pcd_top_func.sdc
+  $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/flow/clock_sinks.tcl $(PCD_ROOT)/flow/scan_reorder.tcl \
+  $(PCD_ROOT)/constraints/pcd_top_func.sdc
 GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk
 ROUTE_INPUTS = $(PCD_ROOT)/flow/backend.mk
 ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/flow/eco_apply.tcl \
@@ -179,6 +182,16 @@ $(PCD_BUILD)/finish.done: $(PCD_BUILD)/eco.done $(PCD_BUILD)/stamps/finish.hash
 
 finish: $(PCD_BUILD)/finish.done
 
+# Clock arrival by sink group, on the built tree and on the final layout
+.PHONY: clock-report-cts clock-report
+clock-report-cts: $(PCD_BUILD)/cts.done
+	mkdir -p $(PCD_BUILD)/clock-cts
+	$(call pcd_run_back,clock_report.tcl,4_clock_report,$(PCD_BUILD)/clock-cts/clock_report.txt,PCD_OUT=$(PCD_BUILD)/clock-cts PCD_CLOCK_ODB=4_cts.odb PCD_CLOCK_SDC=4_cts.sdc PCD_CLOCK_PARASITICS=placement)
+
+clock-report: $(PCD_BUILD)/finish.done
+	mkdir -p $(PCD_BUILD)/clock
+	$(call pcd_run_back,clock_report.tcl,6_clock_report,$(PCD_BUILD)/clock/clock_report.txt,PCD_OUT=$(PCD_BUILD)/clock PCD_CLOCK_ODB=6_final.odb PCD_CLOCK_SDC=6_final.sdc PCD_CLOCK_PARASITICS=extract)
+
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
 # The views take their own thread count, because PCD_THREADS is part of every stage's input hash.
 VIEWS_THREADS ?= 4
@@ -189,9 +202,10 @@ views: $(PCD_BUILD)/finish.done
 # Picture of the final layout
 $(PCD_BUILD)/final/final.png: $(PCD_BUILD)/finish.done
 	mkdir -p $(dir $@)
-	PCD_ODB=$(ORFS_RESULTS)/6_final.odb PCD_DEF=$(PCD_BUILD)/final/final.def \
-	  openroad -exit -no_splash $(PCD_ROOT)/flow/write_def.tcl
-	klayout -zz -rd def_file=$(PCD_BUILD)/final/final.def -rd png=$@ -r $(PCD_ROOT)/flow/layout_image.py
-	@test -s $@
+	rm -f $@
+	PCD_ODB=$(ORFS_RESULTS)/6_final.odb PCD_SHAPES=$(PCD_BUILD)/final/final.json \
+	  openroad -python -exit -no_splash $(PCD_ROOT)/flow/layout_shapes.py
+	klayout -zz -rd shapes=$(PCD_BUILD)/final/final.json -rd png=$@ -r $(PCD_ROOT)/flow/layout_image.py
+	@test -s $@ || { echo "final-image: ERROR: no $@"; exit 1; }
 
 final-image: $(PCD_BUILD)/final/final.png

@@ -14,6 +14,9 @@ source $::env(PCD_ROOT)/flow/sram_clock.tcl
 # Move clock sinks that the tree builder left far from their leaf buffer
 source $::env(PCD_ROOT)/flow/clock_sinks.tcl
 
+# Put each scan chain in order of falling clock arrival, so that its links need no hold buffers
+source $::env(PCD_ROOT)/flow/scan_reorder.tcl
+
 puts "post_cts: before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -12,6 +12,37 @@ if {$::env(PCD_VIEW) eq "physical"} {
   read_db $::env(PCD_ODB)
   write_abstract_lef -bloat_occupied_layers $out/pcd_top.lef
 
+  # Leave M8 and M9 open outside the supply pins, so that the SoC can run its straps over the block
+  # The abstract obstructs every layer, M8 and M9 included, but the block uses those two for power only.
+  set handle [open $out/pcd_top.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set in_obstruction 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && $word eq "END"} {
+      set in_obstruction 0
+      set skip 0
+    } elseif {$in_obstruction && $word eq "LAYER"} {
+      set skip [expr {[lindex [string trim $line] 1] in {M8 M9}}]
+    }
+    if {$skip} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {!$dropped} { error "views: the abstract has no M8 or M9 obstruction to remove" }
+  set handle [open $out/pcd_top.lef w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts "views: $dropped lines of M8 and M9 obstruction removed from the abstract"
+
   # Drop fillers, decaps, taps and other cells without signal pins
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {

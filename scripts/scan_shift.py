@@ -37,6 +37,7 @@ BUFFER = re.compile(r"^(BUFx|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
 SRAM = re.compile(r"^fakeram7_\w+$")
+SYNCHRONIZER_FIRST = re.compile(r"stage1(\W|$)")
 
 TOKEN = re.compile(
     r"\\\S+"
@@ -442,7 +443,7 @@ def trace_chains(connect):
     on_chain = set()
     for index in range(CHAINS):
         port = f"scan_in[{index}]"
-        chain = {"index": index, "flops": [], "inversions": 0, "clocks": set(),
+        chain = {"index": index, "flops": [], "parities": [], "inversions": 0, "clocks": set(),
                  "end": None, "error": None}
         chains.append(chain)
         start = connect.netlist.net(port)
@@ -471,6 +472,7 @@ def trace_chains(connect):
                 break
             on_chain.add(name)
             chain["flops"].append(name)
+            chain["parities"].append(chain["inversions"] % 2)
             chain["inversions"] += 1
             chain["clocks"].add(connect.clock(connect.pin_net(name, "CLK")))
             net = connect.pin_net(name, "QN")
@@ -631,6 +633,7 @@ def main():
     parser.add_argument("--margin", type=int, default=64, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1, help="stimulus seed")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool step")
+    parser.add_argument("--chain-order", help="write each chain's flops in shift order to this CSV file")
     parser.add_argument("--inject", choices=("cut", "gate"),
                         help="check a broken copy: cut one SI connection, or tie one clock gate's SE low")
     args = parser.parse_args()
@@ -717,6 +720,8 @@ def main():
         elif chain["error"] is None and chain["first_known"] != len(chain["flops"]):
             problems.append(f"first known bit after {chain['first_known']} cycles, netlist has "
                             f"{len(chain['flops'])} flops")
+        if chain["flops"] and SYNCHRONIZER_FIRST.search(chain["flops"][-1]):
+            problems.append(f"ends on the synchronizer first stage {chain['flops'][-1]}")
         if chain["mismatches"]:
             problems.append(f"{chain['mismatches']} bits differ")
         if chain["unknown"]:
@@ -745,6 +750,16 @@ def main():
         failures.append(f"clock gates closed in shift {counts['gate_faults']} times")
     if counts["sram_faults"]:
         failures.append(f"SRAMs enabled in shift {counts['sram_faults']} times")
+
+    # Chain order for the tester
+    if args.chain_order:
+        with open(args.chain_order, "w") as handle:
+            handle.write("chain,clock,position,flop,inverted_from_scan_in\n")
+            for chain in chains:
+                clock = "/".join(sorted(chain["clocks"]))
+                for position, (flop, parity) in enumerate(zip(chain["flops"], chain["parities"])):
+                    handle.write(f"{chain['index']},{clock},{position},{flop.lstrip(chr(92))},{parity}\n")
+        say(f"chain order written to {args.chain_order}")
 
     elapsed = time.monotonic() - started
     lengths = [len(chain["flops"]) for chain in chains]

@@ -90,11 +90,12 @@ echo "views: $(wc -w <<< "$slow_libs") Liberty files at SS, $(wc -w <<< "$fast_l
 # Clear the previous views
 mkdir -p "$out/logs" || fail "cannot create $out"
 out=$(cd "$out" && pwd)
-views=(pcd_top.lef pcd_top.v pcd_top_ss.lib pcd_top_ff.lib pcd_top.sdc pcd_top.spef pcd_top.gds)
+views=(pcd_top.lef pcd_top.v pcd_top_ss.lib pcd_top_ff.lib pcd_top.sdc pcd_top_shift.sdc pcd_top_chains.csv
+  pcd_top.spef pcd_top.gds)
 rm -f "${views[@]/#/$out/}" "$out/pcd_top_views.sdc" "$out"/logs/*.log
 spef=$out/pcd_top.spef
 if [ $estimate -eq 1 ]; then
-  views=("${views[@]:0:5}")
+  views=("${views[@]:0:7}")
   spef=
 fi
 
@@ -138,6 +139,14 @@ session ff "$fast_libs"
 
 # Copy the layout and the final constraints
 cp "$final_sdc" "$out/pcd_top.sdc" || fail "cannot copy $final_sdc"
+cp "$root/constraints/pcd_top_shift.sdc" "$out/pcd_top_shift.sdc" || fail "cannot copy the shift SDC"
+
+# Trace and shift the chains of the view netlist, and write their order for the tester
+echo "views: scan chains of the view netlist"
+python3 "$root/scripts/scan_shift.py" --netlist "$out/pcd_top.v" --build "$out/scan" \
+  --chain-order "$out/pcd_top_chains.csv" > "$out/logs/scan.log" 2>&1 \
+  || { tail -5 "$out/logs/scan.log"; fail "scan shift on the view netlist (log $out/logs/scan.log)"; }
+tail -1 "$out/logs/scan.log" | sed 's/^/views:   /'
 if [ $estimate -eq 0 ]; then
   cp "$gds" "$out/pcd_top.gds" || fail "cannot copy $gds"
 fi

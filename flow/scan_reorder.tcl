@@ -1,0 +1,197 @@
+# Scan chain reorder on the built clock tree
+#
+# The chains are stitched at global placement, before any clock tree exists, so a link can run
+# from a flop on an early leaf to one on a late leaf and need hold buffers. Each chain keeps its
+# flops and ports, and its flops are put in order of falling clock arrival: leaf by leaf from the
+# latest leaf to the earliest, in their stitched order within a leaf. Every link then joins flops
+# of one leaf or runs from a later to an earlier leaf. A synchronizer's
+# second stage stays right behind its first, so that no chain ends on a first stage.
+
+set block [ord::get_db_block]
+set chains 16
+
+proc pcd_pin_arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {$value eq "" || ![string is double $value]} { error "scan_reorder: no clock arrival at $pin" }
+  return $value
+}
+
+proc pcd_is_buffer {inst} {
+  return [regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]
+}
+
+# Follow a net through buffers to the scan inputs and scan_out ports that it reaches
+proc pcd_scan_targets {net} {
+  set targets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend targets $iterm
+    } elseif {[pcd_is_buffer $inst]} {
+      lappend ::scan_buffers $inst
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend targets {*}[pcd_scan_targets $output] }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out\[*} [$bterm getName]]} { lappend targets $bterm }
+  }
+  return $targets
+}
+
+# Find the port buffer of a scan port, which stays at the end of the chain
+proc pcd_port_buffer {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[pcd_is_buffer [$iterm getInst]]} { return [$iterm getInst] }
+  }
+  error "scan_reorder: [$bterm getName] has no port buffer"
+}
+
+# Trace every chain from its scan_in port
+set scan_buffers {}
+set members {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$input eq "NULL" || $output eq "NULL"} { error "scan_reorder: no scan port for chain $chain" }
+  set head_net [[[pcd_port_buffer $input] findITerm Y] getNet]
+  set net $head_net
+  set flops {}
+  while 1 {
+    set targets [pcd_scan_targets $net]
+    if {[llength $targets] != 1} {
+      error "scan_reorder: chain $chain forks or ends after [llength $flops] flops ([llength $targets] scan loads on [$net getName])"
+    }
+    set target [lindex $targets 0]
+    if {[$target getName] eq [$output getName]} break
+    set inst [$target getInst]
+    if {[llength $flops] > 100000} { error "scan_reorder: chain $chain does not end" }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  dict set members $chain [list $head_net [pcd_port_buffer $output] $flops]
+}
+
+# Sort each chain by leaf arrival, keeping the stitched order within a leaf
+set links 0
+set same_leaf 0
+set falling 0
+set rising {}
+set total_before 0.0
+set total_after 0.0
+dict for {chain entry} $members {
+  lassign $entry head_net tail_buffer flops
+  set units {}
+  set index 0
+  set count [llength $flops]
+  while {$index < $count} {
+    set inst [lindex $flops $index]
+    set group [list $inst]
+    if {[regexp {^(.*)stage1(\W.*)?$} [$inst getName] -> prefix] && $index + 1 < $count
+        && [string match ${prefix}stage2* [[lindex $flops [expr {$index + 1}]] getName]]} {
+      lappend group [lindex $flops [expr {$index + 1}]]
+      incr index
+    }
+    incr index
+    set items {}
+    foreach member $group {
+      set clock_net [[$member findITerm CLK] getNet]
+      set driver [$clock_net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set leaf [[$driver getInst] getName]
+        lappend items [list $member $leaf [pcd_pin_arrival $leaf/[[$driver getMTerm] getName]]]
+      } elseif {[llength [$clock_net getBTerms]]} {
+        lappend items [list $member [[lindex [$clock_net getBTerms] 0] getName] 0.0]
+      } else {
+        error "scan_reorder: the clock net of [$member getName] has no driver"
+      }
+    }
+    lassign [lindex $items 0] first leaf leaf_arrival
+    lappend units [list $leaf_arrival $leaf $items]
+  }
+  set units [lsort -index 1 $units]
+  set units [lsort -real -decreasing -index 0 $units]
+  set order [concat {*}[lmap unit $units {lindex $unit 2}]]
+
+  # Measure the chain before, as a sum of Manhattan link lengths
+  set previous ""
+  foreach inst $flops {
+    if {$previous ne ""} {
+      lassign [$previous getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set total_before [expr {$total_before + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set previous $inst
+  }
+
+  # Cut every scan input from its old net, then link the new order
+  foreach inst $flops { [$inst findITerm SI] disconnect }
+  set tail_input [$tail_buffer findITerm A]
+  $tail_input disconnect
+  set net $head_net
+  set previous ""
+  foreach item $order {
+    lassign $item inst leaf arrival
+    [$inst findITerm SI] connect $net
+    if {$previous ne ""} {
+      incr links
+      lassign $previous previous_inst previous_leaf previous_arrival
+      if {$previous_leaf eq $leaf} {
+        incr same_leaf
+      } elseif {$previous_arrival >= $arrival} {
+        incr falling
+      } else {
+        lappend rising "[$previous_inst getName] -> [$inst getName]"
+      }
+      lassign [$previous_inst getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set total_after [expr {$total_after + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set net [[$inst findITerm QN] getNet]
+    set previous $item
+  }
+  $tail_input connect $net
+  puts "scan_reorder: chain $chain holds [llength $order] flops on [llength [lsort -unique [lmap unit $units {lindex $unit 1}]]] leaves"
+}
+
+# Remove the buffers of the old links that now drive nothing
+set removed 0
+set again 1
+set scan_buffers [lsort -unique $scan_buffers]
+while {$again} {
+  set again 0
+  set kept {}
+  foreach inst $scan_buffers {
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      set loads [llength [$output getBTerms]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+    }
+    if {$loads} {
+      lappend kept $inst
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+    set again 1
+  }
+  set scan_buffers $kept
+}
+
+set dbu [$block getDbUnitsPerMicron]
+puts [format "scan_reorder: %d links, %d within a leaf, %d from a later to an earlier leaf, %d against the rule" \
+  $links $same_leaf $falling [llength $rising]]
+foreach link [lrange $rising 0 19] { puts "scan_reorder: later leaf follows: $link" }
+puts [format "scan_reorder: link length %.0f um before, %.0f um after; %d unloaded buffers removed" \
+  [expr {$total_before / $dbu}] [expr {$total_after / $dbu}] $removed]
+
+# Size the new links and estimate their wires before the repair
+estimate_parasitics -placement
+repair_design_helper
+estimate_parasitics -placement

@@ -1,0 +1,49 @@
+# Synthesis with register names
+#
+# The stock script names each flop after the register bit it holds with the cell type as a
+# suffix (count[3]$_DFF_P_). Equivalence and the RTL comparison pair registers by name, so
+# just before flop mapping every flop takes the plain name of its register bit, unless a
+# cell of that name already exists. The mapping, resizing, scan swap and later steps keep
+# instance names.
+
+proc dfflibmap {args} {
+  set list_file $::env(OBJECTS_DIR)/flops.list
+  yosys tee -q -o $list_file select -list t:\$_*FF*_
+  set handle [open $list_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  # Group the flops by module
+  set flops [dict create]
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    set slash [string first / $line]
+    if {$slash < 0} { error "synth: no module in flop entry '$line'" }
+    dict lappend flops [string range $line 0 [expr {$slash - 1}]] [string range $line [expr {$slash + 1}] end]
+  }
+
+  # Strip the cell-type suffix
+  set renamed 0
+  set kept 0
+  dict for {module cells} $flops {
+    yosys cd $module
+    foreach cell $cells {
+      if {![regexp {^(.*)\$_[A-Z0-9]+_[A-Z0-9]+_$} $cell -> plain] || [string match {$*} $cell]} {
+        incr kept
+        continue
+      }
+      if {[catch {yosys rename $cell $plain}]} {
+        incr kept
+        continue
+      }
+      incr renamed
+    }
+    yosys cd
+  }
+  puts "synth: $renamed flops renamed to their register bits, $kept kept"
+
+  yosys dfflibmap {*}$args
+}
+
+source $::env(SCRIPTS_DIR)/synth.tcl

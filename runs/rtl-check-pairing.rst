@@ -1,0 +1,97 @@
+RTL check: registers without a partner
+======================================
+
+The sign-off ``rtl`` check compares the netlist with the RTL register by
+register. On every pass so far it failed, with a count that moved with the
+layout (159, 567, 436, 437 registers). The check was run alone
+(``signoff run ... --only rtl``, 4 threads) on three databases of this
+session, through a copy of the configuration whose ``odb`` pointed at the
+database named below.
+
+Cause
+-----
+
+On the floorplan database of the frozen RTL with the flow of commit 777eb96,
+the check failed as on the final databases:
+
+.. code-block:: text
+
+   fail registers: 566 of 8180 registers' next states differ from the RTL
+   fail macros: 40 of 1421 macro inputs differ from the RTL: u_control.u_list_l1.u_sram.u_macro/addr_in[0] ...
+   note: 111 registers of the RTL have no partner: ev_positive[1], ev_positive[0], ev_window[1], ev_window[0], u_control.l1_push_entry[30] and 106 more
+   note: 76 registers of the final netlist have no partner: u_control.u_det_out.entry_record[0][100] ...
+
+``points.txt`` sorts the unpaired registers into five groups:
+
+==========================================  ===========  =============================================
+registers                                   without a    cause
+                                            partner
+==========================================  ===========  =============================================
+``u_det_out.entry_record`` (4 x 64 bits)    58 RTL,      the unpacked array is named ``[0..3][0..63]``
+                                            64 netlist   by the check's reader and ``[0..1][0..127]``
+                                                         by synthesis
+``l1_push_entry`` in the scheduler          31 RTL       the same data and enable as ``l0_push_entry``,
+                                                         merged into it by synthesis
+``result_score[31:22]``, ``sum_value1``     13 RTL       copies of the sign bit, merged into bit 21 and
+``[21:19]``                                              bit 18 by synthesis
+``read_tag[14]``, ``reserve_l0``            2 RTL        copies of ``read_context`` and ``l1_pop``,
+                                                         merged by synthesis
+``ev_window``, ``ev_positive``, two flops   6 RTL,       named after the top-level net in the RTL and
+each in the scheduler and the input port    10 netlist   after the scheduler's own net, or left with
+                                                         private names, in the netlist
+==========================================  ===========  =============================================
+
+An unpaired register starts from an unrelated value on each side of the
+comparison, so every register and macro input that it feeds differs. The 566
+registers are that fanout: ``entry_record[1]`` (64), ``det_push_record`` (58),
+``l0_push_entry`` (30), the counters of the register block (192), the level-1
+list's head entry, pointers and count, and ``compare_score[31:22]`` (10),
+which takes the merged sign copies. The 40 macro inputs are the address and
+write data of the level-1 list bank, fed by ``l1_push_entry`` and the list
+pointers.
+
+Fix
+---
+
+Two changes were made, and the check was run after each on the synthesized
+database (``1_synth.odb``):
+
+* RTL: registers that synthesis merges are written once. The detection FIFO
+  is a packed array, the scheduler keeps one ``push_entry`` for both lists
+  and takes ``reserve_l0`` from ``l1_pop``, the dot-product array registers
+  its upper half at its own width (``sum_high``) and leaves the context bit out
+  of ``read_tag``, and the activation stage registers the score at 22 bits.
+  Each output is then sign-extended or assigned as before, so the function,
+  resets and pipeline depth stay the same.
+* Synthesis (flow/synth.tcl): just before flop mapping, every flop whose name
+  ends in the cell-type suffix of the stock script (``count[3]$_DFF_P_``) takes
+  the plain name of its register bit, unless a cell or wire of that name
+  exists. 8,124 flops were renamed and 119 kept their names (single-bit
+  registers, whose plain name is their net's).
+
+========================================  ====================  ===================
+run                                       registers differing   registers without
+                                                                a partner (RTL,
+                                                                netlist)
+========================================  ====================  ===================
+frozen RTL, stock names, floorplan        566, and 40 macro     111, 76
+                                          inputs
+RTL change, stock names, synthesis        351                   6, 10
+RTL change and plain names, synthesis     0 (PASS, 7 of 7)      0, 65 netlist only
+========================================  ====================  ===================
+
+With both changes the check passed in 595 s. Its notes say that 19 of 26,169
+compare points rest on 20,000 random cycles (``write_pair`` and bits 62:57 of
+the FIFO's next records), and that the address inputs of row bank 3 and 1,111
+other points are always X in the RTL's random cycles and so not compared
+there. 65 netlist registers (``write_data1``, ``sum_high`` and the adder tree's
+``high_sum`` and ``low_sum``) are listed as having no RTL partner in the
+passing run, without a failing point.
+
+Not run
+-------
+
+The check was not run with plain names on the frozen RTL, so the share of
+each change on its own is known only for the RTL change. The runs above are
+on the synthesized or floorplan database; the result on the final database
+comes from the closure pass's sign-off.
