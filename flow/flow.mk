@@ -124,7 +124,8 @@ ORFS_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)"
 
 CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT)/flow/post_cts.tcl \
-  $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/flow/clock_sinks.tcl $(PCD_ROOT)/flow/scan_reorder.tcl \
+  $(PCD_ROOT)/flow/clock_channels.tcl $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/flow/clock_sinks.tcl \
+  $(PCD_ROOT)/flow/scan_reorder.tcl \
   $(PCD_ROOT)/constraints/pcd_top_func.sdc
 GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk
 ROUTE_INPUTS = $(PCD_ROOT)/flow/backend.mk

@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 source $::env(PCD_SDC_FUNC)
 estimate_parasitics -placement
 
+# Give the leaf buffers far from their tap, in the channels between banks, a feed of their own
+source $::env(PCD_ROOT)/flow/clock_channels.tcl
+
 # Hang the SRAM clock pins on the register tree
 source $::env(PCD_ROOT)/flow/sram_clock.tcl
 
