@@ -3,9 +3,10 @@
 # The H-tree keeps its taps out of the banks, so the leaf buffers in the south of the channels
 # between banks hang on 65 to 104 um wires from a tap at the channel's north end or beyond it.
 # On the frozen RTL's clock tree their flops came 50 to 85 ps after the median flop and set the
-# skew. Each group of leaves more than PCD_LEAF_LIMIT um (Manhattan) from its tap gets a buffer
-# of its own at the group's centre, fed from the tap's input or higher up the tree, as far up as
-# it takes to bring the group within 15 ps of the median leaf.
+# skew. Each group of leaves more than PCD_LEAF_LIMIT um (Manhattan) from its tap and more than
+# 20 ps after the median leaf gets a buffer of its own at the group's centre, fed from the tap's
+# input or higher up the tree, as far up as it takes to bring the group within 15 ps of the
+# median leaf. A tree without such a tail is left as it is.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -38,7 +39,9 @@ foreach leaf $leaves {
   set tap [$driver getInst]
   lassign [[$leaf findITerm A] getAvgXY] found x y
   lassign [$driver getAvgXY] found tx ty
-  if {abs($x - $tx) + abs($y - $ty) > $leaf_limit} { dict lappend groups [$tap getName] $leaf }
+  if {abs($x - $tx) + abs($y - $ty) > $leaf_limit && [pcd_rise [$leaf getName]/Y] > $median + 20.0} {
+    dict lappend groups [$tap getName] $leaf
+  }
 }
 
 # Give each group a buffer at its centre, fed one level earlier
@@ -101,6 +104,25 @@ foreach entry $added {
   puts [format "clock_channels: %s drives %d leaves of %s, fed %d levels above the tap's output, latest leaf %.1f ps" \
     [$buffer getName] [llength $group] [$tap getName] $level $latest]
 }
+set latest_before [lindex $arrivals end]
 set arrivals [lsort -real [lmap leaf $leaves {pcd_rise [$leaf getName]/Y}]]
 puts [format "clock_channels: %d buffers added; leaf arrival now %.1f to %.1f ps" \
   [llength $added] [lindex $arrivals 0] [lindex $arrivals end]]
+
+# Undo the feeds unless they bring the latest leaf at least 5 ps earlier
+# A feed higher up loads the upper levels, which can delay leaves elsewhere in the tree.
+if {[llength $added] && [lindex $arrivals end] > $latest_before - 5.0} {
+  foreach entry $added {
+    lassign $entry buffer tap group
+    set net [[$buffer findITerm Y] getNet]
+    foreach leaf $group {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect [[$tap findITerm Y] getNet]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap leaf $leaves {pcd_rise [$leaf getName]/Y}]]
+  puts [format "clock_channels: feeds undone, leaf arrival back to %.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
+}
