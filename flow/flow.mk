@@ -34,14 +34,14 @@ define pcd_run
 	@test -s $(3) || { echo "flow: ERROR: $(1) wrote no $(3)"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-ci place-image early check-floorplan FORCE
+.PHONY: synth floorplan place detail-place place-ci place-image early check-floorplan FORCE
 FORCE:
 
 SYNTH_INPUTS = $(PCD_RTL) $(PCD_ROOT)/constraints/pcd_top_func.sdc $(PCD_ROOT)/flow/config.mk $(PCD_ROOT)/flow/synth.tcl
 FLOORPLAN_INPUTS = $(PCD_ROOT)/flow/floorplan.py $(PCD_ROOT)/flow/pins.tcl $(PCD_ROOT)/flow/pdn.tcl \
   $(PCD_ROOT)/flow/scan_swap.tcl
 PLACE_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl $(PCD_ROOT)/flow/supply_connect.tcl $(PCD_ROOT)/flow/place_report.tcl $(PCD_ROOT)/flow/vt_swap.tcl $(PCD_ROOT)/scripts/count_slvt.py
-CI_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl $(PCD_ROOT)/flow/place_ci.tcl
+GP_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl
 
 $(PCD_BUILD)/stamps/%.hash: FORCE
 	$(call pcd_stamp,$($(shell echo $* | tr a-z- A-Z_)_INPUTS),$(PCD_THREADS) $(PCD_DONT_USE) $(PCD_RTL))
@@ -65,10 +65,23 @@ $(PCD_BUILD)/floorplan.done: $(PCD_BUILD)/synth.done $(PCD_BUILD)/stamps/floorpl
 
 floorplan: $(PCD_BUILD)/floorplan.done
 
-# Global and detailed placement, slow-corner setup, then repair and the SLVT swap
-$(PCD_BUILD)/place.done: $(PCD_BUILD)/floorplan.done $(PCD_BUILD)/stamps/place.hash
+# Global placement, which the place stage continues from
+$(PCD_BUILD)/place_gp.done: $(PCD_BUILD)/floorplan.done $(PCD_BUILD)/stamps/gp.hash
 	$(ORFS) clean_place
+	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
+	touch $@
+
+# Resizing and detailed placement, continued from the global placement that place-ci checks
+# Remove the later stages by hand, because ORFS compares file dates and clean_place would also remove the global placement.
+$(PCD_BUILD)/place_dp.done: $(PCD_BUILD)/place_gp.done $(PCD_BUILD)/stamps/place.hash
+	rm -f $(ORFS_RESULTS)/3_4_place_resized.odb $(ORFS_RESULTS)/3_5_place_dp.odb $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc
 	$(ORFS) place
+	touch $@
+
+detail-place: $(PCD_BUILD)/place_dp.done
+
+# Slow-corner setup, then repair and the SLVT swap
+$(PCD_BUILD)/place.done: $(PCD_BUILD)/place_dp.done $(PCD_BUILD)/stamps/place.hash
 	$(call pcd_run,place_report.tcl,3_7_place_report,$(PCD_BUILD)/place/placed.summary,\
 	  PCD_ODB=$(ORFS_RESULTS)/3_place.odb PCD_OUT=$(PCD_BUILD)/place PCD_LABEL=placed)
 	$(call pcd_run,vt_swap.tcl,3_8_vt_swap,$(PCD_BUILD)/place/3_place_vt.odb,\
@@ -81,12 +94,7 @@ $(PCD_BUILD)/place.done: $(PCD_BUILD)/floorplan.done $(PCD_BUILD)/stamps/place.h
 
 place: $(PCD_BUILD)/place.done
 
-# CI: stop at global placement and fail on open constraints, unmatched names, bad macros or open supplies
-$(PCD_BUILD)/place_gp.done: $(PCD_BUILD)/floorplan.done $(PCD_BUILD)/stamps/ci.hash
-	$(ORFS) clean_place
-	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
-	touch $@
-
+# CI: fail on open constraints, unmatched names, bad macros or open supplies after global placement
 place-ci: $(PCD_BUILD)/place_gp.done
 	$(call pcd_run,place_ci.tcl,3_3_place_ci,$(PCD_BUILD)/ci/place_ci.result,\
 	  PCD_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb PCD_OUT=$(PCD_BUILD)/ci)
@@ -96,11 +104,11 @@ place-ci: $(PCD_BUILD)/place_gp.done
 	@echo "place-ci: PASS"
 
 # Early sign-off on the placed database
-early: $(PCD_BUILD)/place.done
+early: $(PCD_BUILD)/place_dp.done
 	cd $(PCD_ROOT) && $(SIGNOFF) run signoff/pcd_top.toml --early $(ORFS_RESULTS)/3_place.odb --out $(PCD_BUILD)/early -j $(PCD_THREADS)
 
 # Floorplan and scan targets on the placed database
-check-floorplan: $(PCD_BUILD)/place.done
+check-floorplan: $(PCD_BUILD)/place_dp.done
 	$(PYTHON) $(PCD_ROOT)/scripts/check_floorplan.py --odb $(ORFS_RESULTS)/3_place.odb \
 	  --floorplan-odb $(ORFS_RESULTS)/2_1_floorplan.odb --config $(PCD_ROOT)/flow/config.mk \
 	  --outline $(PCD_BUILD)/floorplan/floorplan.mk --chains 16
