@@ -36,14 +36,20 @@ foreach entry $::pcd_sram_clocks {
   set box [$inst getBBox]
 
   # Target 40 ps ahead of the median core_clk arrival of flops within 60 um of the clock pin
-  set nearby {}
-  foreach flop $flops {
-    lassign [$flop getLocation] fx fy
-    if {abs($fx - $px) + abs($fy - $py) > 60 * $dbu} continue
-    set arrival [pcd_arrival [$flop getName]/CLK]
-    if {$arrival > 250} { lappend nearby $arrival }
+  # A bank beside the west strip can have mostly hclk flops that near, so the radius grows
+  # until it holds ten core_clk flops.
+  foreach radius {60 90 120 180} {
+    set nearby {}
+    foreach flop $flops {
+      lassign [$flop getLocation] fx fy
+      if {abs($fx - $px) + abs($fy - $py) > $radius * $dbu} continue
+      set arrival [pcd_arrival [$flop getName]/CLK]
+      if {$arrival > 250} { lappend nearby $arrival }
+    }
+    if {[llength $nearby] >= 10} break
   }
-  if {[llength $nearby] < 10} { error "sram_clock: only [llength $nearby] flops near $name" }
+  if {[llength $nearby] < 10} { error "sram_clock: only [llength $nearby] flops within $radius um of $name" }
+  if {$radius > 60} { puts "sram_clock: $name takes the flops within $radius um" }
   set nearby [lsort -real $nearby]
   set median [lindex $nearby [expr {[llength $nearby] / 2}]]
   set target [expr {$median - 40.0}]
