@@ -16,6 +16,8 @@ if {$::env(PCD_CLOCK_PARASITICS) eq "extract"} {
   write_spef $::env(PCD_OUT)/clock_report.spef
   foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(PCD_OUT)/clock_report.spef }
 } else {
+  # Estimate clock wires on M5, as the flow does from the tree on, in place of the platform's average
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

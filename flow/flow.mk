@@ -137,7 +137,8 @@ CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT
   $(PCD_ROOT)/constraints/pcd_top_func.sdc
 GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk
 ROUTE_INPUTS = $(PCD_ROOT)/flow/backend.mk
-ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/flow/eco_apply.tcl \
+ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/flow/eco_setup.tcl \
+  $(PCD_ROOT)/flow/eco_apply.tcl \
   $(PCD_ROOT)/constraints/pcd_top_func.sdc
 FINISH_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/layer_rc.tcl
 
