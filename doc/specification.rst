@@ -88,7 +88,9 @@ decimator share it. A gather burst (two cycles, or four for a window that
 straddles two words) owns all four banks once it is issued, and the gather
 pipeline never stalls. The decimator holds its pending write and read-back and
 takes the next cycle in which the bank is free. A bank read returns its data in
-the cycle after the address is registered.
+the cycle after the address is registered. At the slow corner this read path
+and the write path into the bank are timed on the typical-only SRAM view, so
+their slack is an estimate (see Floorplan).
 
 Windows and the gather network
 ------------------------------
@@ -288,13 +290,19 @@ of 4K, not 30.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6ec034d, whose RTL equals that of commit 4f1ffe0.
-Its synthesis (the flow's Yosys step, ``LANES`` = 16, before scan swap) has
+The RTL was frozen at commit 6ec034d, whose RTL equals that of commit 4f1ffe0.
+Its synthesis (the flow's Yosys step, ``LANES`` = 16, before scan swap) had
 54,032 cells and 21,201 um2 of Liberty area, of which 14,667 um2 are the seven
 SRAMs. At the starting utilization of 46% the die is 387.504 x 129.168 um
-(50,053 um2), 3:1 with the long side east-west. From the freeze on, an RTL
-change needs a reason from a report, a review finding or a failing test, and
-is named as such in its commit.
+(50,053 um2), 3:1 with the long side east-west, and the outline stays fixed.
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and is named as such in its commit.
+
+One change has been made since, at commit 431a899, on the report of the
+sign-off RTL comparison: registers that synthesis merged (a second copy of the
+list push entry, copies of a sign bit and of two control bits) are written
+once, and the detection FIFO is a packed array. Function, resets and pipeline
+depth are unchanged. Its synthesis has 54,116 cells and 21,191 um2.
 
 Clocks, resets and the crossing
 -------------------------------
@@ -344,6 +352,25 @@ ASAP7 SDFH flops, which have only QN, so the chains invert. Clock gates are ICG
 wrappers in the RTL whose test enable is ``scan_en``. In shift mode every SRAM's
 ``ce_in`` is held low by ``scan_en``.
 
+The chains are stitched at global placement, one vertical stripe of the core
+for each ``core_clk`` chain and the ``hclk`` registers on chain 15. Once the
+clock tree is built, each chain keeps its flops but is put in order of falling
+clock arrival, leaf buffer by leaf buffer from the latest to the earliest, in
+stitched order within a leaf. Every shift link then joins two flops of one leaf
+or runs from a later to an earlier leaf, so its hold rests on the flop's own
+clock-to-output and not on hold buffers. A synchronizer's second stage stays
+right behind its first, so no chain ends on a first stage. The order of every
+chain is written with the hand-off views.
+
+Hold is repaired to 18 ps beyond the 8 ps hold uncertainty of the constraints.
+On the third pass the repairs after the clock tree and after global routing
+left +20.0 ps of worst fast-corner hold slack on estimated wires, the routed
+layout showed +5.1 ps in the flow's own timing, and sign-off showed +3.5 ps.
+The estimate therefore overstated the worst hold slack by 14.9 ps against the
+routed wires and by 1.6 ps more against sign-off extraction, 16.5 ps in all.
+The margin is that gap rounded up, so that a layout that meets the margin in
+the flow keeps positive hold slack in sign-off.
+
 Vt plan
 -------
 
@@ -385,9 +412,20 @@ assembly register sit at the weight bank's pins, so no 256-bit bus crosses a
 bank.
 
 Every SRAM input needs 50 ps of hold in its typical-only view, which a flop at
-the fast corner misses by about 17 ps on a balanced tree. The SRAM clock pins
-are therefore clocked about 40 ps early, and the channels keep room for hold
-buffers where that is not enough.
+the fast corner misses by an estimated 17 ps on a balanced tree. The SRAM clock
+pins are therefore clocked about 40 ps early, and the channels keep room for
+hold buffers where that is not enough.
+
+The fakeram views have a typical corner only. In place of the missing slow and
+fast views, the constraints of both modes derate the SRAM cell delays by 10%
+(0.90 early, 1.10 late), where the kit's cells get 5%. The SRAM clock-to-output
+of 218 ps in the view is thus timed as 240 ps on setup paths and 196 ps on
+hold paths at every corner. The derate applies to cell delays and not to timing
+checks, so the 50 ps setup and hold requirements of the SRAM inputs keep their
+typical value. The write paths at the slow corner and the input hold at the
+fast corner are covered only by their own slack, of which a 10% larger
+requirement would take 5 ps. Every SRAM timing and power figure stays an
+estimate until views of the real memories at every corner replace these.
 
 Power
 -----
@@ -395,6 +433,7 @@ Power
 M1 and M2 follow the rows. Straps run on M5 and M6, on M5 over the banks to
 reach their M4 pins. M8 and M9 carry the top straps, which are the block's
 supply pins. Signals use M1 to M7 only. The static drop limit is 2.5% per rail,
-computed with 6 mW for each 256x256 bank and 1.5 mW for each 256x32 bank. When
-the macro is placed in a hierarchy, that limit is shared with the levels above,
-since their drops add.
+computed with an estimated 6 mW for each 256x256 bank and 1.5 mW for each
+256x32 bank. The SRAM share of the block's power rests on these and on the
+typical-only view, so it is an estimate too. When the macro is placed in a
+hierarchy, that limit is shared with the levels above, since their drops add.

@@ -192,6 +192,12 @@ $(PCD_BUILD)/finish.done: $(PCD_BUILD)/eco.done $(PCD_BUILD)/stamps/finish.hash
 
 finish: $(PCD_BUILD)/finish.done
 
+# Read the views back: LEF outline and pin edges, Liberty checks and delays against the block's own timing
+.PHONY: views-readback
+views-readback:
+	$(PYTHON) $(PCD_ROOT)/scripts/views_readback.py --views $(PCD_ROOT)/build/views \
+	  --odb $(ORFS_RESULTS)/6_final.odb --flow $(PCD_BUILD) --threads $(VIEWS_THREADS)
+
 # Clock arrival by sink group, on the built tree and on the final layout
 .PHONY: clock-report-cts clock-report
 clock-report-cts: $(PCD_BUILD)/cts.done

@@ -88,10 +88,38 @@ there. 65 netlist registers (``write_data1``, ``sum_high`` and the adder tree's
 ``high_sum`` and ``low_sum``) are listed as having no RTL partner in the
 passing run, without a failing point.
 
+After placement
+---------------
+
+The same check on the closure pass's own databases, built with both changes
+from a clean checkout:
+
+==============================  ==============================================
+database                        result
+==============================  ==============================================
+floorplan (scan flops swapped)  PASS, 7 of 7 items, 682 s
+placement                       FAIL, 158 of 8219 registers differ; 8 RTL and
+                                12 netlist registers without a partner
+==============================  ==============================================
+
+The unpaired registers after placement are the scheduler's ``ev_window`` and
+``ev_positive`` (named after the top-level net in the RTL and after the
+scheduler's own net in the netlist), ``retire_pointer[1:0]``, which has the
+same name on both sides, and two flops each in the scheduler and the input
+port that synthesis left with private names. Placement adds buffers (for
+example ``place17306`` between ``ev_window[0]``'s flop and the inverter that
+drives the top-level net), stitches the scan chains and resizes cells, and
+``equiv`` has proved every final netlist so far equal to its synthesized one.
+A netlist that passes before placement and fails after it, on names that
+placement does not change, points at the check's pairing, so the row in
+``signoff/pending`` stays a tool row with these figures, and
+``scripts/rtl_lockstep.py`` keeps standing in. That is the third attempt on
+this check (a packed FIFO array on the first pass, and the two changes here).
+
 Not run
 -------
 
 The check was not run with plain names on the frozen RTL, so the share of
-each change on its own is known only for the RTL change. The runs above are
-on the synthesized or floorplan database; the result on the final database
-comes from the closure pass's sign-off.
+each change on its own is known only for the RTL change. No smaller design
+that reproduces the loss at placement was built; the smallest case at hand
+is this block's placed database against its floorplan database.

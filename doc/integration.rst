@@ -1,0 +1,465 @@
+Pyramid cascade detector: integration guide
+===========================================
+
+``pcd_top`` is a pyramid cascade detector, delivered as one flat hard macro on
+ASAP7. It takes 640-pixel stripes of luma from the image signal processor on an
+AXI4-Stream port, finds objects in them with a small network at three pyramid
+levels, and sends 64-bit detection records to the video encoder on a second
+AXI4-Stream port. Both streams run on ``core_clk`` at 1.1 GHz. Software sets
+the block up over AHB-Lite on ``hclk`` at 400 MHz. The block holds seven SRAMs
+(five fakeram7_256x256 and two fakeram7_256x32) and about 54,000 cells at
+synthesis. Its behaviour at the ports and registers is given in *Pyramid
+cascade detector: interface*, and its design in *Pyramid cascade detector:
+specification*.
+
+Every figure measured on the layout is from the third pass (run record *Third
+pass, from a clean checkout, with the clock sink move*) and is kept in the two
+tables under Results of the third pass, which each new pass replaces. The block
+is not yet signed off.
+
+Placing the block
+-----------------
+
+The outline is 387.504 x 129.168 um (50,053 um2), 3:1 with the long side
+east-west. It was fixed at the RTL freeze and does not change between passes.
+Place the block in R0, with the pixel pins facing north towards the image
+signal processor and the detection pins facing south. The pin edges, the port
+budgets and the supply straps were planned and checked in that orientation
+only.
+
+The core is inset 2.16 um from the outline on every side, and this margin
+holds no rows and no cells. No halo outside the outline was set or checked by
+any run of the block, so choose one to suit your own rows and your router's
+access to the pins.
+
+The block uses M1 to M7 for its own signals and grid, and M8 and M9 for its
+supply straps. Route no signal across the block on any layer. Power may cross
+it on M8 and M9 only. The LEF abstract obstructs M1 to M7 over the whole block
+and gives the M8 and M9 straps as ``VDD`` and ``VSS`` pin shapes, with no
+obstruction on M8 and M9 elsewhere. The M1 to M7 obstruction stops 2.16 um
+short of the east edge, over the core margin, which holds no pins and no
+cells; keep your signals out of that strip as well. Your router therefore sees those two
+layers as open between the straps, so keep your signals off them over the
+block with a routing blockage of your own. An M8 or M9 strap of yours that
+crosses the block must not short a block strap of the other net (see Supplies
+and the grid).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 12 10 12 18
+
+   * - interface
+     - ports
+     - edge, layer
+     - clock
+     - outside budget
+     - driver and load assumed
+   * - pixel stream
+     - ``pix_tdata[31:0]``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``, ``pix_tready`` (36 pins)
+     - north, M5
+     - ``core_clk``
+     - 360 ps
+     - BUFx2_ASAP7_75t_R, 4 fF
+   * - detection stream
+     - ``det_tdata[63:0]``, ``det_tvalid``, ``det_tlast``, ``det_tready`` (67 pins)
+     - south, M5
+     - ``core_clk``
+     - 410 ps
+     - BUFx2_ASAP7_75t_R, 4 fF
+   * - AHB-Lite
+     - ``ahb_hsel``, ``ahb_haddr[13:0]``, ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_hwdata[31:0]``, ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``hresetn``
+     - west, M4
+     - ``hclk``
+     - 1.25 ns
+     - BUFx2_ASAP7_75t_R, 8 fF
+   * - clocks
+     - ``core_clk``, ``hclk``
+     - west, M4
+     -
+     -
+     - BUFx2_ASAP7_75t_R
+   * - core reset
+     - ``core_rst_n``
+     - west, M4
+     - none
+     - none
+     - BUFx2_ASAP7_75t_R
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west, M4
+     - ``core_clk``, and ``hclk`` for chain 15
+     - static in functional use, 2.0 ns in shift
+     - BUFx2_ASAP7_75t_R, 8 fF
+
+The west edge holds 126 pins and the east edge none. ``core_clk`` sits within
+2 um of the middle of the west edge, where its trunk starts. The pin layers
+are the kit's defaults in the flow's pin placer, and the LEF gives every pin
+shape. The AHB
+subordinate has no HBURST, HPROT or HMASTLOCK inputs.
+
+Each budget is the time that the path outside the block may take, for inputs
+and outputs alike, counted from the clock edge at the block's mean clock
+arrival, which is the mean latency of the block's registers. The constraints
+take as reference the register whose clock arrives nearest that mean at every
+corner, and the registers on port paths lie within the port skew of it. To
+spend the budget as intended, clock your registers at the far end of each path
+at the block's latency, at SS and at FF alike. The budget then covers your
+clock-to-output and wire for an input, and your wire and setup for an output.
+The minimum outside delay is 0 ps both ways, so a path into the block must not
+change before the mean arrival, and the hold of your register behind an output
+must be met by your own wire. The latencies, the skew and the port skew are in
+Results of the third pass. The Liberty views count every arc from the block's
+clock pins with the tree included, so a top timed with them sees the latency
+directly.
+
+The budgets assume every input driven by a BUFx2_ASAP7_75t_R and every output
+loaded as in the table. With a weaker driver or a heavier load, time the block
+again with yours. ``hresetn`` is timed with the AHB budget because it resets
+``hclk`` registers synchronously. ``core_rst_n`` is asynchronous and has no
+budget. In functional use ``scan_en`` and ``test_mode`` must be held at 0.
+
+Supplies and the grid
+---------------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, at the kit's 0.7 V
+(0.63 V at SS, 0.77 V at FF). Both are pins on every M8 strap (east-west) and
+every M9 strap (north-south). The straps are 1.6 um wide and come in pairs
+every 10.8 um, with 0.4 um between the two straps of a pair. The first strap
+is centred 4.0 um in from the lower left corner of the core, and the straps run
+the length of the core. The LEF gives every strap.
+
+=====  ===========  ==============  ==========================================================
+layer  direction    width, pitch    use
+=====  ===========  ==============  ==========================================================
+M1     east-west    0.018, 0.54 um  rails along the rows
+M2     east-west    0.018, 0.54 um  rails along the rows
+M5     north-south  0.12, 5.4 um    over the whole core, reaching the SRAMs' M4 pins, and at 1.08 um over the 256x32 SRAMs
+M6     east-west    0.288, 10.8 um  kept sparse, because M6 is the only east-west signal layer over the SRAMs
+M7     north-south  0.288, 10.8 um  joins M6 to M8, about 5% of the M7 tracks
+M8     east-west    1.6, 10.8 um    supply pins
+M9     north-south  1.6, 10.8 um    supply pins
+=====  ===========  ==============  ==========================================================
+
+Connect your grid to every M9 strap of both nets. The block's drop was
+computed with every M9 strap held at the supply, so a grid that feeds only
+some of them leaves more drop inside the block than the figure shows.
+
+The static drop limit is 2.5% of the supply on each rail, 17.5 mV at 0.7 V.
+The drop from your supply to the block's M9 straps and the block's own drop
+from its straps to its cells add, so the limit covers their sum, on ``VDD``
+and on ``VSS``. The worst-rail drop of the block alone, and the share that it
+leaves you, are in Results of the third pass. That drop was computed at the
+sign-off power (see Power and threshold voltages), which counts each 256x256
+SRAM at an estimated 6 mW and each 256x32 SRAM at 1.5 mW.
+
+Clocks and resets
+-----------------
+
+============  ================  ====================  ======================  ===========================
+clock         functional mode   shift mode            uncertainty             registers
+============  ================  ====================  ======================  ===========================
+``core_clk``  1.1 GHz (909 ps)  200 MHz (5 ns)        30 ps setup, 8 ps hold  all but the AHB subordinate
+``hclk``      400 MHz (2.5 ns)  200 MHz, same source  75 ps setup, 8 ps hold  the AHB subordinate
+============  ================  ====================  ======================  ===========================
+
+In functional mode the two clocks are asynchronous, and no phase or frequency
+relation between them is needed. Every path between them ends at a two-flop
+synchronizer, or at a held register that a synchronized toggle qualifies, and
+is bounded inside the block to one ``core_clk`` period. The block was timed
+with the uncertainties in the table, so your jitter must fit within them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - reset
+     - assertion and release
+     - effect of this reset alone at the ports
+   * - ``core_rst_n``
+     - Asynchronous, active low. It may fall and rise at any time. A two-stage synchronizer in each clock domain takes both edges.
+     - ``pix_tready`` and ``det_tvalid`` fall within three ``core_clk`` cycles and stay low until after the release, and a record that was offered and not taken is lost. Register transfers end with ERROR, and ``HSTATUS`` bit 0 reads 1. After the release ``pix_tready`` stays low until ``CTRL.EN`` is set. The weight bank keeps its contents.
+   * - ``hresetn``
+     - Active low, a synchronous reset of the ``hclk`` domain. Both edges are timed as an ``hclk`` input with the AHB budget, and the release must be on ``hclk``, as AMBA requires.
+     - ``ahb_hreadyout`` is high and no transfer is taken while it is low. The core keeps running on its configuration and both streams go on. The record of collected weight parts is cleared. A transfer in the first ``hclk`` cycle after the release is taken.
+
+Hold each reset low for at least 8 cycles of ``core_clk`` and 8 cycles of
+``hclk``, with both clocks running. This covers the synchronizers in both
+domains and the request and acknowledge flops of the register handshake. The
+two resets may be applied and released in either order. The project's
+four-state check finds every control output known after either order. The
+full behaviour is in *Pyramid cascade detector: interface*, section Resets.
+
+Scan
+----
+
+The block has full scan on 16 chains of ASAP7 SDFH flops, and no chain mixes
+the clock domains.
+
+======  ============================================================  ============  ===============
+chains  flops                                                         clock         ports timed on
+======  ============================================================  ============  ===============
+0-14    ``core_clk`` registers, one vertical stripe of the die each   ``core_clk``  ``core_clk``
+15      ``hclk`` registers                                            ``hclk``      ``hclk``
+======  ============================================================  ============  ===============
+
+The two stages of each synchronizer sit next to each other on a chain, the
+first stage ahead, so that no chain ends on a first stage. The number of flops
+and the chain lengths are in Results of the third pass.
+
+To shift:
+
+1. Hold ``test_mode`` at 1 for the whole test. It bypasses the reset
+   synchronizers, so the tester drives both resets directly, and it must hold
+   ``core_rst_n`` and ``hresetn`` high through every shift.
+2. Drive ``core_clk`` and ``hclk`` from one 200 MHz source.
+3. Set ``scan_en`` to 1 to shift. Every flop then takes its scan input, the
+   clock gates stay open because their test enable is ``scan_en``, and every
+   SRAM's ``ce_in`` is held low, so no SRAM is read or written.
+4. Set ``scan_en`` to 0 for a capture cycle.
+
+The shift mode gives every port 2.0 ns in and out (40% of the 5 ns period),
+counted from the mean arrival of its clock, which for a scan port is the clock
+of its chain. It times shift and capture at 200 MHz with ``test_mode`` at 1.
+Capture at 1.1 GHz with ``test_mode`` at 1 is timed in no mode. A full load or
+unload takes as many shift cycles as the longest chain.
+
+An SDFH flop has only an inverted output (QN), and the next flop's scan input
+takes it directly or through buffers. Every flop therefore inverts the bit
+that it passes on. A bit shifted into ``scan_in[i]`` leaves ``scan_out[i]``
+inverted when chain i has an odd number of flops, and the value captured in a
+flop reaches ``scan_out[i]`` inverted once for each flop from it to the end of
+the chain, itself included.
+
+The chain order is in ``pcd_top_chains.csv`` among the views. It lists, for
+every chain, its clock and each flop in shift order from ``scan_in[i]``
+(position 0) to the flop that drives ``scan_out[i]``, with the parity of the
+inversions between ``scan_in[i]`` and the flop's scan input. ``make views``
+writes it by tracing the view netlist and shifting every chain in simulation,
+so the file always matches the netlist beside it.
+
+The chains are put in order of falling clock arrival after the clock tree is
+built (*Pyramid cascade detector: specification*, section Test), so the order
+within a chain follows the clock tree and not the placement stripes.
+
+Power and threshold voltages
+----------------------------
+
+The power figure is that of the sign-off power check. It runs the testbench's
+workload (``+test=workload``) on the final netlist with ``core_clk`` at
+1.1 GHz, on extracted wires, at the typical corner. Each SRAM is charged its
+analysis power (6 mW for a 256x256, 1.5 mW for a 256x32) on top of its
+Liberty figures, so the SRAM share is an estimate. The check reports leakage
+as well, but no record of a pass keeps it.
+
+LVT is the base threshold voltage, and every flop, clock gate and clock buffer
+stays LVT. RVT is used where slack allows, for leakage. SLVT is placed only by
+the slack-driven swap after repair and by the ECO on the routed wires, and is
+held to 25% of the standard-cell instances, with fill, taps and decaps left
+out. The counts are in Results of the third pass.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``pcd_top.gds``
+     - The final layout. The seven SRAM cells are empty, because the fakeram models ship no layout, and must be filled with the memories' own layout.
+   * - LEF
+     - ``pcd_top.lef``
+     - Abstract of the outline and the signal pins, with ``VDD`` and ``VSS`` as pins on the M8 and M9 straps and an obstruction over the whole block on M1 to M7.
+   * - Liberty
+     - ``pcd_top_ss.lib``, ``pcd_top_ff.lib``
+     - Timing models at SS and FF, functional mode only, each written in an OpenROAD session with only that corner loaded. They are written with the extracted wires, from the functional SDC less its ``set_driving_cell`` line. There is no TT model. The models carry none of the constraints' derates (5% on the kit's cells and nets, 10% on the SRAMs), so apply your own on-chip variation at the top.
+   * - netlist
+     - ``pcd_top.v``
+     - The flat final netlist, without fill, taps, decaps and other cells that have no signal pin.
+   * - SPEF
+     - ``pcd_top.spef``
+     - One file extracted from the routed layout with the kit's only set of RC rules, which the SS and FF models share. There is no file per corner.
+   * - SDC
+     - ``pcd_top.sdc``, ``pcd_top_shift.sdc``
+     - The functional mode's constraints as the flow wrote them at the end, and the shift mode's constraints.
+   * - chain order
+     - ``pcd_top_chains.csv``
+     - Every chain's flops in shift order, with the inversion parity at each (see Scan).
+
+``make views`` needs the flow's final database, so from a clean checkout it
+first runs the whole flow to the GDS. Run it with the ``PCD_THREADS`` that
+built the layout (8 for each full pass on record), because the thread count is
+part of every stage's input hash and another count starts the flow again from
+synthesis. The views take their own thread count, ``VIEWS_THREADS`` (4 unless
+set). The command runs three OpenROAD sessions, one for the physical views and
+one for each corner, each limited to an hour, then the scan shift on the view
+netlist, and keeps their logs in ``build/views/logs/``. It ends with PASS only
+when all nine files exist and are not empty. Each corner gets a session of its own because, with both
+corners loaded, the FF model takes the SS clock-to-output. The view SDC has no
+driving cell because the timing model would count the driver into every arc,
+so give your own drivers at the top.
+
+No sign-off check has been run on the views. The last recorded ``make views``
+ran on the second pass's layout (run record *Second pass: ECO without flop
+swaps, recorded sign-off*, section Hand-off views). No record shows views
+written from the third pass's layout.
+
+Estimates
+~~~~~~~~~
+
+The fakeram views have a typical corner only, and the SS and FF analyses both
+read that one view for the SRAMs. Every figure that rests on it is an estimate,
+and is marked so in Results of the third pass:
+
+* the SRAM read and write paths at SS,
+* the SRAM input hold at FF,
+* the SRAM share of the power, and through it part of the static drop.
+
+In place of the missing corners, the constraints of both modes derate the SRAM
+cell delays by 10% (0.90 early, 1.10 late), where the kit's cells get 5%. The
+SRAM clock-to-output, 218 ps in the view, is thereby timed as 240 ps on setup
+paths and 196 ps on hold paths, which covers the read paths. The derate is set
+on cell delays and not on timing checks, so the 50 ps setup and hold
+requirements of the SRAM inputs keep their typical value at SS and at FF. The
+write paths at SS and the input hold at FF are therefore covered by their own
+slack alone, and a 10% larger requirement would take 5 ps of it. These figures
+stand until memories with views at every corner replace the fakeram models.
+
+Results of the third pass
+-------------------------
+
+The figures below are from the third pass and are replaced by each new pass.
+"Recorded sign-off" is the third pass's ``signoff run`` with ``--record``,
+whose figures the project keeps, and "own checks" are the project's checks on
+the same final database. "Not recorded" means that no record of any pass gives
+the figure.
+
+.. list-table:: Timing and clocks
+   :header-rows: 1
+   :widths: 30 36 14 20
+
+   * - figure
+     - third pass
+     - limit
+     - from
+   * - setup slack, functional mode, SS / TT / FF
+     - +12.1 / +143.9 / +212.3 ps
+     - 0 ps
+     - recorded sign-off, slack
+   * - hold slack, functional mode, SS / TT / FF
+     - +22.6 / +10.6 / +3.5 ps
+     - 0 ps
+     - recorded sign-off, slack
+   * - setup slack, shift mode, SS
+     - +2051 ps
+     - 0 ps
+     - recorded sign-off, slack
+   * - hold slack, shift mode, SS / TT / FF
+     - +22.6 / +10.6 / +3.5 ps
+     - 0 ps
+     - recorded sign-off, slack
+   * - SRAM read and write paths at SS (estimate)
+     - not recorded apart from the rest, and no worse than the functional setup slack at SS
+     - 0 ps
+     - recorded sign-off, slack
+   * - SRAM input hold at FF (estimate)
+     - +13.3 ps worst, bank 3 ``addr_in[0]``
+     - 0 ps
+     - recorded sign-off, functional mode at FF
+   * - ``core_clk`` latency at SS
+     - 368 ps mean (the record names no corner), latest clock pin 465 ps at SS
+     -
+     - recorded sign-off, clocks
+   * - ``core_clk`` latency at FF
+     - not recorded
+     -
+     -
+   * - ``hclk`` latency at SS and FF
+     - not recorded
+     -
+     -
+   * - clock skew
+     - 134 ps
+     -
+     - recorded sign-off, clocks
+   * - port skew, functional / shift
+     - 23 ps / 97 ps
+     - 45 ps / 250 ps
+     - recorded sign-off, clocks
+   * - clock slew, worst at TT
+     - 25.3 ps
+     - 60 ps
+     - recorded sign-off, clocks
+
+.. list-table:: Power, layout and test
+   :header-rows: 1
+   :widths: 30 36 14 20
+
+   * - figure
+     - third pass
+     - limit
+     - from
+   * - power at 1.1 GHz, workload, typical corner
+     - 78.2 mW
+     - none
+     - recorded sign-off, power
+   * - SRAM share of the power (estimate)
+     - 54.8 mW
+     - none
+     - recorded sign-off, power, macro share
+   * - leakage
+     - not recorded
+     - none
+     -
+   * - static drop, block alone, worst rail
+     - 1.39%
+     - 2.5% with yours
+     - recorded sign-off, ir
+   * - static drop left for the SoC, each rail
+     - 1.11% (2.5% less the block's)
+     -
+     - derived
+   * - standard cells, placed
+     - 63,838
+     -
+     - recorded sign-off, size
+   * - LVT and RVT cells
+     - not recorded
+     -
+     -
+   * - SLVT cells
+     - 6 (0.01%), all from the ECO
+     - 25%
+     - own checks, SLVT count
+   * - signal layers used
+     - M2 to M7
+     - M1 to M7
+     - recorded sign-off, routing
+   * - DRC, LVS, router markers
+     - 0 violations, pass, 0
+     - clean
+     - recorded sign-off, drc, lvs, routing
+   * - scan chains
+     - 16 chains, 8,241 flops, 89 to 545 flops a chain, shift passed on the final netlist
+     -
+     - own checks, scan shift
+   * - length and inversion of each chain
+     - not recorded
+     -
+     - printed by the own scan shift check
+   * - views
+     - not recorded from the third pass's layout
+     -
+     -
+   * - verdict of the last whole sign-off run
+     - SIGNOFF OPEN, 27 checks passed, only ``rtl`` open on its tool row
+     - SIGNOFF PASS
+     - third pass, run without ``--record``
