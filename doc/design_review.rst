@@ -74,6 +74,16 @@ First round
      - minor
      - SRAM clock pins are clocked about 40 ps early, and the channels keep room for hold buffers.
      - Run *First full pass to GDS* (runs/): each bank has its own clock buffer, 12 to 60 ps ahead of the flops near it, and the worst SRAM input hold at FF in sign-off is +4.7 ps (bank 3).
+   * - R12
+     - The sign-off clock skew grew from 79 ps to 107 and 134 ps over three passes of one tree recipe, and the sinks that set it were not known.
+     - minor
+     - The clock report (``make clock-report``) gives the arrival spread by sink group, unit and tree. At the flow's estimate on the closure pass's tree the flops spread over 78 ps: the gated trees of the weight store and the window register come earliest (420 ps) and the ungated leaves in the south of channel G01, which hang on 65 to 104 um wires from a tap at the channel's north end, come latest (498 ps). The clock gates (292 to 350 ps) and the SRAM pins, clocked about 40 ps early on purpose, widen the spread over all sinks. Feeding the late channel leaves from higher up the tree was tried after the tree and is kept only where it shortens the tail; on this tree it delayed other leaves and was undone, so the spread stands.
+     - Run *Closure pass* (runs/): sign-off clock skew 68.8 ps (third pass 134 ps); ``core_clk`` flops alone 378.3 to 451.1 ps, 72.8 ps, on the final database with extracted wires. The databases of the earlier passes no longer exist, so the growth from 79 to 134 ps could not be traced to a change.
+   * - R13
+     - Chains stitched before the tree exists join flops on leaves tens of picoseconds apart, and with a 20 ps hold margin on top of the 8 ps uncertainty most hold buffers sat on scan links (5,927 of 8,785 in the third pass's global-route database).
+     - minor
+     - After the tree each chain is put in order of falling leaf arrival, so every link joins flops of one leaf or runs from a later to an earlier leaf. The hold margin is 18 ps, the 16.5 ps gap measured on the third pass between the repair's estimate and sign-off, rounded up (*Pyramid cascade detector: specification*, section Test).
+     - Run *Closure pass* (runs/): hold buffers inserted after the tree 3,049 (third pass 6,100); in the global-route database 3,737, of which 2,965 drive a scan input (third pass 8,785 and 5,927); standard-cell area 7,929 um2 (8,290); power 78.0 mW (78.2); worst hold at FF +4.3 ps (+3.5). The reorder lengthened one flop's net, whose slew misses 0.32 ns at SS by 15 ps (open in ``signoff/pending``).
 
 Second round
 ------------

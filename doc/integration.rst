@@ -12,10 +12,9 @@ synthesis. Its behaviour at the ports and registers is given in *Pyramid
 cascade detector: interface*, and its design in *Pyramid cascade detector:
 specification*.
 
-Every figure measured on the layout is from the third pass (run record *Third
-pass, from a clean checkout, with the clock sink move*) and is kept in the two
-tables under Results of the third pass, which each new pass replaces. The block
-is not yet signed off.
+Every figure measured on the layout is from the closure pass (run record
+*Closure pass*) and is kept in the two tables under Results of the closure
+pass, which each new pass replaces. The block is not signed off.
 
 Placing the block
 -----------------
@@ -111,7 +110,7 @@ clock-to-output and wire for an input, and your wire and setup for an output.
 The minimum outside delay is 0 ps both ways, so a path into the block must not
 change before the mean arrival, and the hold of your register behind an output
 must be met by your own wire. The latencies, the skew and the port skew are in
-Results of the third pass. The Liberty views count every arc from the block's
+Results of the closure pass. The Liberty views count every arc from the block's
 clock pins with the tree included, so a top timed with them sees the latency
 directly.
 
@@ -151,7 +150,7 @@ The static drop limit is 2.5% of the supply on each rail, 17.5 mV at 0.7 V.
 The drop from your supply to the block's M9 straps and the block's own drop
 from its straps to its cells add, so the limit covers their sum, on ``VDD``
 and on ``VSS``. The worst-rail drop of the block alone, and the share that it
-leaves you, are in Results of the third pass. That drop was computed at the
+leaves you, are in Results of the closure pass. That drop was computed at the
 sign-off power (see Power and threshold voltages), which counts each 256x256
 SRAM at an estimated 6 mW and each 256x32 SRAM at 1.5 mW.
 
@@ -207,7 +206,7 @@ chains  flops                                                         clock     
 
 The two stages of each synchronizer sit next to each other on a chain, the
 first stage ahead, so that no chain ends on a first stage. The number of flops
-and the chain lengths are in Results of the third pass.
+and the chain lengths are in Results of the closure pass.
 
 To shift:
 
@@ -258,7 +257,7 @@ LVT is the base threshold voltage, and every flop, clock gate and clock buffer
 stays LVT. RVT is used where slack allows, for leakage. SLVT is placed only by
 the slack-driven swap after repair and by the ECO on the routed wires, and is
 held to 25% of the standard-cell instances, with fill, taps and decaps left
-out. The counts are in Results of the third pass.
+out. The counts are in Results of the closure pass.
 
 Views
 -----
@@ -317,7 +316,7 @@ Estimates
 
 The fakeram views have a typical corner only, and the SS and FF analyses both
 read that one view for the SRAMs. Every figure that rests on it is an estimate,
-and is marked so in Results of the third pass:
+and is marked so in Results of the closure pass:
 
 * the SRAM read and write paths at SS,
 * the SRAM input hold at FF,
@@ -333,133 +332,129 @@ write paths at SS and the input hold at FF are therefore covered by their own
 slack alone, and a 10% larger requirement would take 5 ps of it. These figures
 stand until memories with views at every corner replace the fakeram models.
 
-Results of the third pass
--------------------------
+Results of the closure pass
+---------------------------
 
-The figures below are from the third pass and are replaced by each new pass.
-"Recorded sign-off" is the third pass's ``signoff run`` with ``--record``,
-whose figures the project keeps, and "own checks" are the project's checks on
-the same final database. "Not recorded" means that no record of any pass gives
-the figure.
+The figures below are from the closure pass (run record *Closure pass*) and
+are replaced by each new pass. "Sign-off" is that pass's ``signoff run`` with
+``--record``, whose figures the project keeps in ``runs/signoff.csv``, and
+"own checks" are the project's checks on the same final database. The pass
+ended in SIGNOFF OPEN, so the block is not signed off (see the README).
 
 .. list-table:: Timing and clocks
    :header-rows: 1
    :widths: 30 36 14 20
 
    * - figure
-     - third pass
+     - closure pass
      - limit
      - from
    * - setup slack, functional mode, SS / TT / FF
-     - +12.1 / +143.9 / +212.3 ps
+     - +5.1 / +155.6 / +214.4 ps
      - 0 ps
-     - recorded sign-off, slack
+     - sign-off, slack
    * - hold slack, functional mode, SS / TT / FF
-     - +22.6 / +10.6 / +3.5 ps
+     - +31.4 / +19.1 / +4.3 ps
      - 0 ps
-     - recorded sign-off, slack
+     - sign-off, slack
    * - setup slack, shift mode, SS
-     - +2051 ps
+     - +2129 ps
      - 0 ps
-     - recorded sign-off, slack
+     - sign-off, slack
    * - hold slack, shift mode, SS / TT / FF
-     - +22.6 / +10.6 / +3.5 ps
+     - +31.4 / +19.1 / +4.3 ps
      - 0 ps
-     - recorded sign-off, slack
-   * - SRAM read and write paths at SS (estimate)
-     - not recorded apart from the rest, and no worse than the functional setup slack at SS
+     - sign-off, slack
+   * - SRAM input and read paths at SS (estimate)
+     - +210.6 ps into the SRAMs, +223.9 ps from their outputs
      - 0 ps
-     - recorded sign-off, slack
+     - sign-off, functional mode at SS
    * - SRAM input hold at FF (estimate)
-     - +13.3 ps worst, bank 3 ``addr_in[0]``
+     - +4.3 ps worst, row bank 2 ``we_in``, which is also the block's worst hold
      - 0 ps
-     - recorded sign-off, functional mode at FF
-   * - ``core_clk`` latency at SS
-     - 368 ps mean (the record names no corner), latest clock pin 465 ps at SS
+     - sign-off, functional mode at FF
+   * - ``core_clk`` mean clock arrival (latency), SS / TT / FF
+     - 376 / 279 / 225 ps
      -
-     - recorded sign-off, clocks
-   * - ``core_clk`` latency at FF
-     - not recorded
+     - sign-off, clocks
+   * - ``hclk`` mean clock arrival (latency), SS / TT / FF
+     - 135 / 97 / 76 ps
      -
-     -
-   * - ``hclk`` latency at SS and FF
-     - not recorded
-     -
-     -
+     - sign-off, clocks
    * - clock skew
-     - 134 ps
+     - 68.8 ps; ``core_clk`` flops alone 72.8 ps at the latest corner
      -
-     - recorded sign-off, clocks
-   * - port skew, functional / shift
-     - 23 ps / 97 ps
-     - 45 ps / 250 ps
-     - recorded sign-off, clocks
+     - sign-off, clocks; own clock report
+   * - port skew
+     - 46 ps worst; every port-skew item of both modes passes
+     - 5% of the period or 30 ps of the mean
+     - sign-off, clocks
    * - clock slew, worst at TT
-     - 25.3 ps
+     - 35.0 ps
      - 60 ps
-     - recorded sign-off, clocks
+     - sign-off, clocks
+   * - data slew, worst at SS
+     - 0.335 ns on 3 pins of one net, open
+     - 0.32 ns
+     - sign-off, electrical
 
 .. list-table:: Power, layout and test
    :header-rows: 1
    :widths: 30 36 14 20
 
    * - figure
-     - third pass
+     - closure pass
      - limit
      - from
    * - power at 1.1 GHz, workload, typical corner
-     - 78.2 mW
+     - 78.0 mW
      - none
-     - recorded sign-off, power
+     - sign-off, power
    * - SRAM share of the power (estimate)
      - 54.8 mW
      - none
-     - recorded sign-off, power, macro share
+     - sign-off, power, macro share
    * - leakage
-     - not recorded
+     - 0.94 mW
      - none
-     -
+     - sign-off, power
    * - static drop, block alone, worst rail
-     - 1.39%
+     - 1.38%
      - 2.5% with yours
-     - recorded sign-off, ir
+     - sign-off, ir
    * - static drop left for the SoC, each rail
-     - 1.11% (2.5% less the block's)
+     - 1.12% (2.5% less the block's)
      -
      - derived
    * - standard cells, placed
-     - 63,838
+     - 58,899
      -
-     - recorded sign-off, size
-   * - LVT and RVT cells
-     - not recorded
-     -
-     -
-   * - SLVT cells
-     - 6 (0.01%), all from the ECO
-     - 25%
+     - sign-off, size
+   * - LVT, RVT and SLVT cells
+     - 21,156 (35.9%), 37,718 (64.0%), 25 (0.04%, all from the ECO)
+     - SLVT 25%
      - own checks, SLVT count
    * - signal layers used
-     - M2 to M7
+     - M2 to M7, 491,013 um
      - M1 to M7
-     - recorded sign-off, routing
+     - sign-off, routing
    * - DRC, LVS, router markers
      - 0 violations, pass, 0
      - clean
-     - recorded sign-off, drc, lvs, routing
+     - sign-off, drc, lvs, routing
    * - scan chains
      - 16 chains, 8,241 flops, 89 to 545 flops a chain, shift passed on the final netlist
      -
      - own checks, scan shift
    * - length and inversion of each chain
-     - not recorded
+     - in ``pcd_top_chains.csv``
      -
-     - printed by the own scan shift check
+     - ``make views``
    * - views
-     - not recorded from the third pass's layout
+     - @@VIEWS@@
      -
-     -
-   * - verdict of the last whole sign-off run
-     - SIGNOFF OPEN, 27 checks passed, only ``rtl`` open on its tool row
+     - ``make views`` on the closure pass's final database
+   * - verdict
+     - SIGNOFF OPEN, 25 checks passed, ``rtl`` (tool row) and ``electrical`` (one net's slew) open
      - SIGNOFF PASS
-     - third pass, run without ``--record``
+     - sign-off

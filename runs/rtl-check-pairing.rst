@@ -100,6 +100,9 @@ database                        result
 floorplan (scan flops swapped)  PASS, 7 of 7 items, 682 s
 placement                       FAIL, 158 of 8219 registers differ; 8 RTL and
                                 12 netlist registers without a partner
+final (sign-off of the pass)    FAIL, 221 of 8218 registers differ; 10 RTL and
+                                14 netlist registers without a partner; macro
+                                inputs, outputs, clocks and resets pass
 ==============================  ==============================================
 
 The unpaired registers after placement are the scheduler's ``ev_window`` and

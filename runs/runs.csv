@@ -21,3 +21,5 @@ second-full-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF 
 second-pass-record,pcd_top RTL of commit 4f1ffe0,sign-off after the ECO without flop swaps (func SS setup; func FF hold),0.0106,0.0,0.0038,0,0 DRC; 0 router markers,8286
 third-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF hold),0.0121,0.0,0.0035,0,0 DRC; 0 router markers,8290
 third-pass,pcd_top RTL of commit 4f1ffe0,global route with repair,-0.00029,not read,0.020,0,not run,
+closure-pass,pcd_top RTL of commit 431a899,global route with repair,-0.0098,not read,0.018,0,not run,
+closure-pass,pcd_top RTL of commit 431a899,sign-off (func SS setup; func FF hold),0.0051,0.0,0.0043,0,0 DRC; 0 router markers,7929

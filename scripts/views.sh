@@ -51,6 +51,11 @@ results=$flow/results/asap7/pcd_top/base
 odb=${odb:-$results/6_final.odb}
 gds=${gds:-$results/6_final.gds}
 final_sdc=${final_sdc:-$results/6_final.sdc}
+# Make the inputs absolute, since each session runs in the output folder
+odb=$(realpath -m "$odb")
+gds=$(realpath -m "$gds")
+final_sdc=$(realpath -m "$final_sdc")
+sdc=$(realpath -m "$sdc")
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 start=$SECONDS
 
