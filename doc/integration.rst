@@ -306,10 +306,11 @@ corners loaded, the FF model takes the SS clock-to-output. The view SDC has no
 driving cell because the timing model would count the driver into every arc,
 so give your own drivers at the top.
 
-No sign-off check has been run on the views. The last recorded ``make views``
-ran on the second pass's layout (run record *Second pass: ECO without flop
-swaps, recorded sign-off*, section Hand-off views). No record shows views
-written from the third pass's layout.
+No sign-off check has been run on the views. The views of the closure pass
+were read back once with ``make views-readback`` (run record *Closure pass*,
+section Hand-off views): the outline, pin edges and layers, supply pins and
+obstructions match the floorplan, and the Liberty checks and delays of 11
+ports match the block's own timing without derates to within 10.1 ps.
 
 Estimates
 ~~~~~~~~~
@@ -451,7 +452,7 @@ ended in SIGNOFF OPEN, so the block is not signed off (see the README).
      -
      - ``make views``
    * - views
-     - @@VIEWS@@
+     - nine files, PASS in 367 s; read back with no structural fault
      -
      - ``make views`` on the closure pass's final database
    * - verdict

@@ -197,6 +197,43 @@ it should, on a copy of a placed netlist whose chain 0 ends on a flop renamed
    scan_shift: chain 0: ends on the synchronizer first stage \u_reg_core/u_bad_sync/stage1
    scan_shift: FAIL: 1 problems, 16 of 16 chains traced, 609 cycles
 
+Hand-off views
+--------------
+
+``scripts/views.sh`` (what ``make views`` runs) wrote the nine views from the
+final database at 3 threads in 367 s: PASS, 0 warnings in the three sessions,
+4 lines of M8 and M9 obstruction removed from the abstract, and the scan
+shift on the view netlist passed (16 chains, 8,241 flops). It was run from the
+working checkout on the clone's build folder, because the clone's copy failed
+at once on a relative ``--flow`` path, which ``make views`` never passes; the
+script now makes its inputs absolute. ``scripts/views_readback.py`` then read
+them back (197 s, PASS, no structural fault):
+
+* LEF: SIZE 387.504 x 129.168 um, 0 nm from the floorplan and the database;
+  CLASS BLOCK; pixel pins north on M5 (36), detection pins south on M5 (67),
+  AHB, test, clock and reset pins west on M4 (126), none east, as planned;
+  ``VDD`` and ``VSS`` on M8 and M9 only; one obstruction on each of M1 to M7,
+  none on M8 and M9. The M1 to M7 obstruction ends 2.16 um short of the east
+  edge (279 um2 of the outline open, over the core margin).
+* Liberty against the block, at SS and FF, for 11 ports of all interfaces:
+  every input setup and hold check equals the block's own timing without
+  derates (difference 0.0 ps), and the clock-to-output delays are within
+  0.7 to 10.1 ps of it, the model lower. Against the block as constrained,
+  with the 5% derates, the models are 6 to 39 ps optimistic, because
+  ``write_timing_model`` leaves the derates out.
+
+.. code-block:: text
+
+   pix_tdata[0]   hold             fall  core_clk rise  201.0   224.7     -23.7    0.0         147.3   160.9     -13.6    0.0
+   ahb_hreadyout  clock_to_output  rise  hclk rise      268.6   292.6     -24.0    -10.1       152.1   164.5     -12.4    -4.6
+
+Not compared: the SPEF's content (read for timing only), the GDS, the two
+SDCs and the chain order beyond their existence, the netlist beyond its
+ports, TT and the shift mode, Liberty ports outside the 11, input
+capacitances and transition tables, and the strap positions. All SRAM
+figures in the models rest on the typical-only fakeram views and are
+estimates.
+
 Not run or not done
 -------------------
 
