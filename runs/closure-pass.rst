@@ -182,6 +182,15 @@ coverage, mutants           99.2% / 98.4%, 29 of 30,    the same
 
 ``runs/signoff.csv`` is this run's ``--record``.
 
+``signoff run signoff/pcd_top.toml -j 10 --release`` on the same database
+then ended in
+
+.. code-block:: text
+
+   SIGNOFF FAIL pcd_top (not signed off): 26 passed; failed: rtl, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the same two checks as above, since the release bars allow no open row.
+
 Own checks
 ----------
 
