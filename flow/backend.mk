@@ -17,9 +17,13 @@ export CTS_BUF_DISTANCE = 60
 export SKIP_VT_SWAP = 1
 export SKIP_CRIT_VT_SWAP = 1
 
-# Repair slew to 80% of the limit at global route, since the detailed routes of long nets in the
-# gather channel came out 10 to 30% slower than their estimate on the first full pass.
-export SLEW_MARGIN = 20
+# Repair slew to 65% of the limit after the chain reorder and at global route. The detailed routes
+# of long nets in the gather channel came out 10 to 30% slower than their estimate on the first
+# full pass; on the closure pass, the 97 um net of one gather flop's output (shifted_pixels[21],
+# x1 drive) had 16.9 fF of wire and 241 ps at SS by the placement estimate on the global-route
+# database, and 24.3 fF and 335 ps extracted after routing (39% slower, over the 320 ps limit),
+# which a 20% margin let through.
+export SLEW_MARGIN = 35
 
 # Routing
 # Clock wires on M4 to M7: M4 and M6 east-west, M5 and M7 north-south, above the local
