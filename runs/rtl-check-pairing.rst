@@ -126,3 +126,59 @@ The check was not run with plain names on the frozen RTL, so the share of
 each change on its own is known only for the RTL change. No smaller design
 that reproduces the loss at placement was built; the smallest case at hand
 is this block's placed database against its floorplan database.
+
+Scan inputs
+-----------
+
+The same check was run again, alone (``--only rtl``, 3 or 4 threads), on
+databases derived from the closure pass's own, each made by a few lines of
+OpenROAD from the database named in the first column. Every change below
+leaves the function in the check's own functional mode unchanged: the check
+holds ``scan_en`` at 0 (``[[inserted]]``), so a scan flop takes D and its
+scan input (SI) is dead, and a net that nothing drives reads 0 by the check's
+rule, as a tie-low cell does.
+
+=====================================================  ========================================  ====================
+database                                               change                                    result
+=====================================================  ========================================  ====================
+floorplan, synthesis buffers removed (as global        none (the base of the rows below)         PASS, 7 of 7, 729 s
+placement does, 4,057 buffers)
+the same                                               buffers on the 92 input and 101 output    PASS, 581 s
+                                                       ports
+the same                                               one buffer between ``ev_window[0]``'s     PASS, 714 s
+                                                       flop and its inverter
+the same                                               chains stitched by                        FAIL, 349 registers
+                                                       ``flow/scan_stitch.tcl``
+the same                                               every scan input moved from its tie cell  FAIL, 158 registers
+                                                       to a net without a driver, ties removed
+the same                                               the same, tie cells kept                  FAIL, 158 registers
+the same                                               only the scan inputs of the 14 unpaired   FAIL, 158 registers
+                                                       flops moved
+the same                                               only the scan input of                    FAIL, 350 registers
+                                                       ``u_control/u_scheduler/_5905_`` moved
+the same                                               only the scan input of                    FAIL, 221 registers
+                                                       ``ev_window[0]``'s flop moved
+global placement (chains stitched)                     none                                      FAIL, 158 registers
+the same                                               its 2,918 placement buffers removed       FAIL, 158 registers
+placement                                              every scan input moved to a net without   FAIL, 158 registers
+                                                       a driver
+=====================================================  ========================================  ====================
+
+Each failing run names the same registers without a partner as the closure
+pass's final database (``ev_window``, ``ev_positive``, ``retire_pointer``,
+``child_index`` and the private flops ``_5905_``, ``_5906_``, ``_1197_`` and
+``_1198_``). ``_5905_`` and ``_5906_`` have the same D nets as
+``retire_pointer[0]`` and ``retire_pointer[1]``: synthesis left two copies
+of that register, which the check pairs while both scan inputs sit on tie
+cells.
+
+Finding: the check's verdict turns on the scan input of a single flop, a pin
+that its own hold of ``scan_en`` makes dead; moving that one pin from a tie
+cell to an undriven net, both of which read 0, takes the check from PASS to
+FAIL with 221 or 350 registers. Buffering, port buffers and placement do not
+change it. The smallest case at hand is therefore the floorplan database with
+its synthesis buffers removed and one scan input moved; no smaller design was
+built. The chains must drive the scan inputs, so the flow cannot give the
+check what it pairs on: the row in ``signoff/pending`` stays a tool row with
+these figures, and ``scripts/rtl_lockstep.py`` keeps standing in. This was the
+fourth attempt on this check.
