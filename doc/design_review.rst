@@ -78,12 +78,12 @@ First round
      - The sign-off clock skew grew from 79 ps to 107 and 134 ps over three passes of one tree recipe, and the sinks that set it were not known.
      - minor
      - The clock report (``make clock-report``) gives the arrival spread by sink group, unit and tree. At the flow's estimate on the closure pass's tree the flops spread over 78 ps: the gated trees of the weight store and the window register come earliest (420 ps) and the ungated leaves in the south of channel G01, which hang on 65 to 104 um wires from a tap at the channel's north end, come latest (498 ps). The clock gates (292 to 350 ps) and the SRAM pins, clocked about 40 ps early on purpose, widen the spread over all sinks. Feeding the late channel leaves from higher up the tree was tried after the tree and is kept only where it shortens the tail; on this tree it delayed other leaves and was undone, so the spread stands.
-     - Run *Closure pass* (runs/): sign-off clock skew 68.8 ps (third pass 134 ps); ``core_clk`` flops alone 378.3 to 451.1 ps, 72.8 ps, on the final database with extracted wires. The databases of the earlier passes no longer exist, so the growth from 79 to 134 ps could not be traced to a change.
+     - Run *Closure pass* (runs/): sign-off clock skew 68.8 ps (third pass 134 ps); ``core_clk`` flops alone 378.3 to 451.1 ps, 72.8 ps, on the final database with extracted wires. The databases of the earlier passes no longer exist, so the growth from 79 to 134 ps could not be traced to a change. Run *Second closure pass* (runs/), on its tree at the flow's estimate: a median leaf takes 35 ps from its tap's input to its own input and 33 ps through itself; the latest leaves, 95 to 114 um south of taps ``clkbuf_6_2__f`` and ``clkbuf_6_3__f`` at the north end of channel G01, take 66 ps and 49 ps. A BUFx24 in place of those two taps' BUFx12 moved the latest leaf by 1.2 ps, so the tail is set by the branch wires and not by the drive; removing it needs taps inside the south half of the channel, which the tree builder does not place there, and was not done. That run's sign-off clock skew is 59.5 ps and its ``core_clk`` flops alone spread over 61.6 ps (378.5 to 440.1 ps, extracted); why its tail came in by 11 ps against the closure pass was not traced.
    * - R13
      - Chains stitched before the tree exists join flops on leaves tens of picoseconds apart, and with a 20 ps hold margin on top of the 8 ps uncertainty most hold buffers sat on scan links (5,927 of 8,785 in the third pass's global-route database).
      - minor
      - After the tree each chain is put in order of falling leaf arrival, so every link joins flops of one leaf or runs from a later to an earlier leaf. The hold margin is 18 ps, the 16.5 ps gap measured on the third pass between the repair's estimate and sign-off, rounded up (*Pyramid cascade detector: specification*, section Test).
-     - Run *Closure pass* (runs/): hold buffers inserted after the tree 3,049 (third pass 6,100); in the global-route database 3,737, of which 2,965 drive a scan input (third pass 8,785 and 5,927); standard-cell area 7,929 um2 (8,290); power 78.0 mW (78.2); worst hold at FF +4.3 ps (+3.5). The reorder lengthened one flop's net, whose slew misses 0.32 ns at SS by 15 ps (open in ``signoff/pending``).
+     - Run *Closure pass* (runs/): hold buffers inserted after the tree 3,049 (third pass 6,100); in the global-route database 3,737, of which 2,965 drive a scan input (third pass 8,785 and 5,927); standard-cell area 7,929 um2 (8,290); power 78.0 mW (78.2); worst hold at FF +4.3 ps (+3.5). The closure pass's one slew miss (a gather flop's net, 0.335 ns at SS) was laid to the reorder; run *Second closure pass* found its scan link 6 um long and its functional load 91 um away, estimated at 241 ps and extracted at 335 ps, and repairs slew to 65% of the limit after the reorder and at global route. In that run's global-route database, links whose launching flop's QN drives nothing else hold a hold buffer in all 284 cases, those whose QN has one other load in 74% of 3,222, those with two or more in 2 to 9%, and links between leaves differ by under 2 ps of clock arrival at FF in 1,007 of 1,303 cases: the remaining hold buffers on scan inputs answer the fast clock-to-output of lightly loaded flops against the hold margin and uncertainty, not the order of the chains.
 
 Second round
 ------------

@@ -12,9 +12,9 @@ synthesis. Its behaviour at the ports and registers is given in *Pyramid
 cascade detector: interface*, and its design in *Pyramid cascade detector:
 specification*.
 
-Every figure measured on the layout is from the closure pass (run record
-*Closure pass*) and is kept in the two tables under Results of the closure
-pass, which each new pass replaces. The block is not signed off.
+Every figure measured on the layout is from the second closure pass (run
+record *Second closure pass*) and is kept in the two tables under Results of the
+last pass, which each new pass replaces. The block is not signed off.
 
 Placing the block
 -----------------
@@ -110,7 +110,7 @@ clock-to-output and wire for an input, and your wire and setup for an output.
 The minimum outside delay is 0 ps both ways, so a path into the block must not
 change before the mean arrival, and the hold of your register behind an output
 must be met by your own wire. The latencies, the skew and the port skew are in
-Results of the closure pass. The Liberty views count every arc from the block's
+Results of the last pass. The Liberty views count every arc from the block's
 clock pins with the tree included, so a top timed with them sees the latency
 directly.
 
@@ -150,7 +150,7 @@ The static drop limit is 2.5% of the supply on each rail, 17.5 mV at 0.7 V.
 The drop from your supply to the block's M9 straps and the block's own drop
 from its straps to its cells add, so the limit covers their sum, on ``VDD``
 and on ``VSS``. The worst-rail drop of the block alone, and the share that it
-leaves you, are in Results of the closure pass. That drop was computed at the
+leaves you, are in Results of the last pass. That drop was computed at the
 sign-off power (see Power and threshold voltages), which counts each 256x256
 SRAM at an estimated 6 mW and each 256x32 SRAM at 1.5 mW.
 
@@ -206,7 +206,7 @@ chains  flops                                                         clock     
 
 The two stages of each synchronizer sit next to each other on a chain, the
 first stage ahead, so that no chain ends on a first stage. The number of flops
-and the chain lengths are in Results of the closure pass.
+and the chain lengths are in Results of the last pass.
 
 To shift:
 
@@ -257,7 +257,7 @@ LVT is the base threshold voltage, and every flop, clock gate and clock buffer
 stays LVT. RVT is used where slack allows, for leakage. SLVT is placed only by
 the slack-driven swap after repair and by the ECO on the routed wires, and is
 held to 25% of the standard-cell instances, with fill, taps and decaps left
-out. The counts are in Results of the closure pass.
+out. The counts are in Results of the last pass.
 
 Views
 -----
@@ -306,18 +306,18 @@ corners loaded, the FF model takes the SS clock-to-output. The view SDC has no
 driving cell because the timing model would count the driver into every arc,
 so give your own drivers at the top.
 
-No sign-off check has been run on the views. The views of the closure pass
-were read back once with ``make views-readback`` (run record *Closure pass*,
-section Hand-off views): the outline, pin edges and layers, supply pins and
+No sign-off check has been run on the views. The views of the second closure
+pass were read back once with ``make views-readback`` (run record *Second
+closure pass*, section Hand-off views): the outline, pin edges and layers, supply pins and
 obstructions match the floorplan, and the Liberty checks and delays of 11
-ports match the block's own timing without derates to within 10.1 ps.
+ports match the block's own timing without derates to within 8.4 ps.
 
 Estimates
 ~~~~~~~~~
 
 The fakeram views have a typical corner only, and the SS and FF analyses both
 read that one view for the SRAMs. Every figure that rests on it is an estimate,
-and is marked so in Results of the closure pass:
+and is marked so in Results of the last pass:
 
 * the SRAM read and write paths at SS,
 * the SRAM input hold at FF,
@@ -333,45 +333,46 @@ write paths at SS and the input hold at FF are therefore covered by their own
 slack alone, and a 10% larger requirement would take 5 ps of it. These figures
 stand until memories with views at every corner replace the fakeram models.
 
-Results of the closure pass
----------------------------
+Results of the last pass
+------------------------
 
-The figures below are from the closure pass (run record *Closure pass*) and
-are replaced by each new pass. "Sign-off" is that pass's ``signoff run`` with
+The figures below are from the second closure pass (run record *Second
+closure pass*) and are replaced by each new pass. "Sign-off" is that pass's ``signoff run`` with
 ``--record``, whose figures the project keeps in ``runs/signoff.csv``, and
 "own checks" are the project's checks on the same final database. The pass
-ended in SIGNOFF OPEN, so the block is not signed off (see the README).
+ended in SIGNOFF OPEN with ``rtl`` open on its tool row, so the block is not
+signed off (see the README).
 
 .. list-table:: Timing and clocks
    :header-rows: 1
    :widths: 30 36 14 20
 
    * - figure
-     - closure pass
+     - second closure pass
      - limit
      - from
    * - setup slack, functional mode, SS / TT / FF
-     - +5.1 / +155.6 / +214.4 ps
+     - +9.2 / +144.3 / +206.6 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, functional mode, SS / TT / FF
-     - +31.4 / +19.1 / +4.3 ps
+     - +29.3 / +17.3 / +7.5 ps
      - 0 ps
      - sign-off, slack
    * - setup slack, shift mode, SS
-     - +2129 ps
+     - +2154 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, shift mode, SS / TT / FF
-     - +31.4 / +19.1 / +4.3 ps
+     - +29.3 / +17.3 / +7.5 ps
      - 0 ps
      - sign-off, slack
    * - SRAM input and read paths at SS (estimate)
-     - +210.6 ps into the SRAMs, +223.9 ps from their outputs
+     - +207.0 ps into the SRAMs, +205.5 ps from their outputs
      - 0 ps
-     - sign-off, functional mode at SS
+     - own STA on the sign-off SS SPEF, functional mode
    * - SRAM input hold at FF (estimate)
-     - +4.3 ps worst, row bank 2 ``we_in``, which is also the block's worst hold
+     - +7.5 ps worst, row bank 2 ``we_in``, which is also the block's worst hold
      - 0 ps
      - sign-off, functional mode at FF
    * - ``core_clk`` mean clock arrival (latency), SS / TT / FF
@@ -379,23 +380,23 @@ ended in SIGNOFF OPEN, so the block is not signed off (see the README).
      -
      - sign-off, clocks
    * - ``hclk`` mean clock arrival (latency), SS / TT / FF
-     - 135 / 97 / 76 ps
+     - 134 / 96 / 76 ps
      -
      - sign-off, clocks
    * - clock skew
-     - 68.8 ps; ``core_clk`` flops alone 72.8 ps at the latest corner
+     - 59.5 ps; ``core_clk`` flops alone 61.6 ps at the latest corner
      -
      - sign-off, clocks; own clock report
    * - port skew
-     - 46 ps worst; every port-skew item of both modes passes
+     - 36 ps worst; every port-skew item of both modes passes
      - 5% of the period or 30 ps of the mean
      - sign-off, clocks
    * - clock slew, worst at TT
-     - 35.0 ps
+     - 35.7 ps
      - 60 ps
      - sign-off, clocks
    * - data slew, worst at SS
-     - 0.335 ns on 3 pins of one net, open
+     - 0.301 ns, no pin over
      - 0.32 ns
      - sign-off, electrical
 
@@ -404,7 +405,7 @@ ended in SIGNOFF OPEN, so the block is not signed off (see the README).
    :widths: 30 36 14 20
 
    * - figure
-     - closure pass
+     - second closure pass
      - limit
      - from
    * - power at 1.1 GHz, workload, typical corner
@@ -428,15 +429,15 @@ ended in SIGNOFF OPEN, so the block is not signed off (see the README).
      -
      - derived
    * - standard cells, placed
-     - 58,899
+     - 59,144
      -
      - sign-off, size
    * - LVT, RVT and SLVT cells
-     - 21,156 (35.9%), 37,718 (64.0%), 25 (0.04%, all from the ECO)
+     - 21,224 (35.9%), 37,920 (64.1%), 0
      - SLVT 25%
      - own checks, SLVT count
    * - signal layers used
-     - M2 to M7, 491,013 um
+     - M2 to M7, 490,186 um
      - M1 to M7
      - sign-off, routing
    * - DRC, LVS, router markers
@@ -452,10 +453,10 @@ ended in SIGNOFF OPEN, so the block is not signed off (see the README).
      -
      - ``make views``
    * - views
-     - nine files, PASS in 367 s; read back with no structural fault
+     - nine files, PASS in 304 s; read back with no structural fault
      -
-     - ``make views`` on the closure pass's final database
+     - ``make views`` on the second closure pass's final database
    * - verdict
-     - SIGNOFF OPEN, 25 checks passed, ``rtl`` (tool row) and ``electrical`` (one net's slew) open
+     - SIGNOFF OPEN, 26 checks passed, ``rtl`` (tool row) open
      - SIGNOFF PASS
      - sign-off

@@ -23,3 +23,6 @@ third-pass,pcd_top RTL of commit 4f1ffe0,sign-off (func SS setup; func FF hold),
 third-pass,pcd_top RTL of commit 4f1ffe0,global route with repair,-0.00029,not read,0.020,0,not run,
 closure-pass,pcd_top RTL of commit 431a899,global route with repair,-0.0098,not read,0.018,0,not run,
 closure-pass,pcd_top RTL of commit 431a899,sign-off (func SS setup; func FF hold),0.0051,0.0,0.0043,0,0 DRC; 0 router markers,7929
+second-closure-pass,pcd_top RTL of commit 431a899,clock tree with repair,0.00062,0.0,0.018,not run,not run,
+second-closure-pass,pcd_top RTL of commit 431a899,global route with repair,-0.0114,not read,0.018,0,not run,
+second-closure-pass,pcd_top RTL of commit 431a899,sign-off (func SS setup; func FF hold),0.0092,0.0,0.0075,0,0 DRC; 0 router markers,7963
