@@ -9,40 +9,43 @@ records on an AXI4-Stream port. Weights, thresholds and shifts are written over
 AHB-Lite on their own clock. The block holds about 54,000 standard cells and
 seven SRAMs (five fakeram7_256x256, two fakeram7_256x32).
 
-![pcd_top, final layout of the closure pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
+![pcd_top, final layout of the second closure pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds this section, tagged `v1.0`. Its layout
-comes from one `make signoff` in a clean checkout (run record *Closure pass*),
-from synthesis to the GDS with the flow of commit 28565cb, followed by the
-whole `signoff run` with `--record` and the project's own checks. The commits
-after 28565cb change CI, the view scripts, documents and records only, and the
-CI change leaves the placed database the same.
+Release 1.1 is the commit that adds this section, tagged `v1.1`. Its layout
+comes from one `make signoff` in a clean checkout (run record *Second closure
+pass*), from synthesis to the GDS with the flow of commit 149cb4b, followed by
+the whole `signoff run` with `--record` and the project's own checks. The commits
+after 149cb4b change the open rows, documents and records only. Release 1.0
+(tag `v1.0`, run record *Closure pass*) is replaced by it.
 
 **The design is not signed off.** Its `make signoff` ended in SIGNOFF OPEN
-with 25 checks passed and two open, each on a row of `signoff/pending`: `rtl`
-(a tool row: the check passes before placement and fails after it on names
-that `equiv` pairs) and `electrical` (3 pins of one net over the 0.32 ns slew
-limit at SS, worst 0.335 ns). All six own checks pass. `signoff run --release`
-on the same database ended in SIGNOFF FAIL with 26 checks passed and `rtl` and
-`electrical` failed, since the release bars allow no open row; the release is
-therefore not signed off, for the two reasons above.
+with 26 checks passed and one open, `rtl`, on a tool row of
+`signoff/pending`: the check's verdict turns on the scan input of a single
+flop, a pin that its own hold of `scan_en` makes dead (run record *RTL check:
+registers without a partner*, section Scan inputs). All six own checks pass,
+and `scripts/rtl_lockstep.py` stands in for `rtl`. `signoff run --release` on the same
+database ended in SIGNOFF FAIL with 27 checks passed and `rtl` failed, since
+the release bars allow no open row; the release is therefore not signed off,
+for that one reason.
 
 | milestone (statement of work) | reached at | evidence |
 |---|---|---|
 | RTL release: bit-exact against the reference model, workload at the stated rate | 6ec034d (RTL freeze), RTL change 431a899 | bench 12 of 12 runs, workload 86.6 cycles per pixel x lanes against 96 |
 | placed release: floorplan and pins held to the targets | c891c4c, and every pass since | own floorplan check and `signoff --early` on the placed database |
-| signed-off macro | not reached | `rtl` tool row and the slew of one net (below) |
+| signed-off macro | not reached | the `rtl` tool row alone (below) |
 
-Closed in this release: setup and hold in both modes at SS, TT and FF; clock
-slew, latency and port skew; IR drop; DRC, LVS and router rules; power; bench,
-coverage and mutants; hold buffers less than half of the third pass's; the
-locked limits including the `hresetn` budget and the outline goal; CI at about
-20 minutes.
+Closed in this release against release 1.0: the slew of every pin under
+0.32 ns at SS (slew repaired to 65% of the limit after the chain reorder and
+at global route); clock skew 59.5 ps (68.8); setup at SS +9.2 ps (+5.1) and
+hold at FF +7.5 ps (+4.3). Closed before: setup and hold in both modes at SS,
+TT and FF; clock slew, latency and port skew; IR drop; DRC, LVS and router
+rules; power; bench, coverage and mutants; the locked limits including the
+`hresetn` budget and the outline goal; CI at about 20 minutes.
 
-Open: the `rtl` tool row, the slew of one flop's net at SS (both in
-`signoff/pending`), and the items under Open items and known weaknesses below.
+Open: the `rtl` tool row, and the items under Open items and known weaknesses
+below.
 
 The RTL was frozen at commit 6ec034d (54,032 cells, 21,201 um2 at synthesis,
 die 387.504 x 129.168 um at 46% starting utilization). One change since, at
@@ -53,29 +56,29 @@ unchanged.
 
 ## Targets and results
 
-Figures from the recorded sign-off run and the own checks of the closure pass
-(`runs/signoff.csv`), unless a row names another run. Figures marked
+Figures from the recorded sign-off run and the own checks of the second
+closure pass (`runs/signoff.csv`), unless a row names another run. Figures marked
 *estimate* rest on the typical-only SRAM Liberty (see below).
 
 | target | limit | result | from |
 |---|---|---|---|
-| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +5.1, +155.6, +214.4 ps | signoff slack |
-| hold, functional mode (SS, TT, FF) | 0 ps | +31.4, +19.1, +4.3 ps; the worst is at row bank 2 `we_in` (estimate) | signoff slack |
-| SRAM paths at SS (estimate) | 0 ps | inputs +210.6 ps, reads +223.9 ps | signoff slack, `func/SS/sta.tsv` |
-| shift mode setup (SS) | 0 ps, 5 ns | +2129 ps | signoff slack |
-| shift mode hold (SS, TT, FF) | 0 ps | +31.4, +19.1, +4.3 ps | signoff slack |
-| clock tree | port registers within 5% or 30 ps of the mean | latency 376 ps (SS), skew 68.8 ps (third pass 134 ps); `core_clk` flops alone 72.8 ps (378.3 to 451.1 ps); port skew 46 ps, every port-skew item passes; clock slew 35.0 ps worst at TT (limit 60) | signoff clocks; own clock report on the final database |
-| slew | 0.32 ns | 3 pins of one net at 0.335 ns worst at SS (open) | signoff electrical |
+| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +9.2, +144.3, +206.6 ps | signoff slack |
+| hold, functional mode (SS, TT, FF) | 0 ps | +29.3, +17.3, +7.5 ps; the worst is at row bank 2 `we_in` (estimate) | signoff slack |
+| SRAM paths at SS (estimate) | 0 ps | inputs +207.0 ps, reads +205.5 ps | own STA on the sign-off SS SPEF (run record *Second closure pass*) |
+| shift mode setup (SS) | 0 ps, 5 ns | +2154 ps | signoff slack |
+| shift mode hold (SS, TT, FF) | 0 ps | +29.3, +17.3, +7.5 ps | signoff slack |
+| clock tree | port registers within 5% or 30 ps of the mean | latency 376 ps (SS), skew 59.5 ps (closure pass 68.8, third pass 134); `core_clk` flops alone 61.6 ps (378.5 to 440.1 ps); port skew 36 ps, every port-skew item passes; clock slew 35.7 ps worst at TT (limit 60) | signoff clocks; own clock report on the final database |
+| slew | 0.32 ns | 0.301 ns worst at SS, no pin over | signoff electrical |
 | throughput, cycles per pixel x lanes | at most 96 | 86.6 (5411 cycles per 1000 pixels, 16 lanes) | bench `test=workload` |
 | level-2 windows positive in the workload | at least 40 permille | 49 | bench `test=workload` |
 | level-1 windows passing in the workload | at least 250 permille | 300 | bench `test=workload` |
 | lanes | 16 to 32 | 16 | specification, section Size |
-| standard cells | about 50,000 | 54,109 at synthesis, 50,046 logic cells; 58,899 placed with clock and hold buffers | signoff size and placement |
-| hold buffers | none set | 3,737 in the global-route database, 2,965 of them on scan inputs (third pass 8,785 and 5,927) | own count, run record *Closure pass* |
+| standard cells | about 50,000 | 54,109 at synthesis, 50,046 logic cells; 59,144 placed with clock, hold and repair buffers | signoff size and placement |
+| hold buffers | none set | 3,738 in the final database, 2,965 of them driving a scan input (third pass 8,785 and 5,927) | own clock report, run record *Second closure pass* |
 | outline | 3:1, long side east-west, 50,040 to 50,060 um2 | 387.504 x 129.168 um, 50,053 um2, aspect 3.0000 | own floorplan check, signoff goals |
 | starting utilization | 46% | 46.07% | own floorplan check |
 | pin sides and SRAM orientation | as planned | pass: pins, SRAM places and orientations, 16 chains, flops LVT | own floorplan check on the final database |
-| SLVT share of standard cells | at most 25% | 0.04% (25 cells, all from the ECO); LVT 35.9%, RVT 64.0% | own SLVT count on the final database |
+| SLVT share of standard cells | at most 25% | 0 cells; LVT 35.9%, RVT 64.1% | own SLVT count on the final database |
 | gather latency | at most 4 cycles | 4 to 4 over 173 gathers | own gather latency check |
 | control outputs after either reset | never unknown | pass, both orders | own four-state check |
 | scan shift through 16 chains | every chain | pass, 8,241 flops, chains of 89 to 545, none ending on a synchronizer's first stage | own scan shift check on the final netlist |
@@ -83,7 +86,7 @@ Figures from the recorded sign-off run and the own checks of the closure pass
 | mutants | signoff's bars | 29 of 30 caught, 20 of 20 in control logic; one survivor argued equivalent | signoff mutants |
 | power at 1.1 GHz, workload | none set | 78.0 mW, of which 54.8 mW the SRAMs (estimate); leakage 0.94 mW | signoff power |
 | static IR drop | 2.5% per rail | 1.38% worst rail | signoff ir |
-| signal layers | M1 to M7 | M2 to M7 used, 491,013 um, M7 948 um | signoff routing |
+| signal layers | M1 to M7 | M2 to M7 used, 490,186 um, M7 728 um | signoff routing |
 | DRC, LVS | clean | 0 DRC violations; LVS pass (metal traced to cell pins, no device deck for ASAP7) | signoff drc, lvs |
 | router rules | no marker | none | signoff routing |
 | RTL against the final netlist | signoff rtl | open, tool row: 221 of 8,218 registers; `scripts/rtl_lockstep.py` passes in its place | signoff rtl, own lockstep check |
@@ -127,7 +130,9 @@ clock tree, `flow/post_cts.tcl` gives far channel leaves a feed of their own
 where that shortens the tree's tail (`flow/clock_channels.tcl`), hangs each
 SRAM clock pin on the register tree about 40 ps early, moves clock sinks more
 than 30 um from their leaf buffer, and puts every scan chain in order of
-falling clock arrival (`flow/scan_reorder.tcl`) before the repair. The `eco`
+falling clock arrival (`flow/scan_reorder.tcl`), and repairs slew to 65%
+of the limit (`SLEW_MARGIN` in `flow/backend.mk`, also at global route)
+before the timing repair. The `eco`
 stage works on the routed database: it swaps the drivers of nets still over
 288 ps (90% of the 0.32 ns limit) on the extracted wires to a faster threshold
 voltage of the same footprint (flops, clock gates and clock buffers stay LVT),
@@ -176,30 +181,36 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 ## Open items and known weaknesses
 
 - The sign-off `rtl` check stays open on its tool row in `signoff/pending`:
-  it passes on the synthesized netlist and on the floorplan database and
-  fails after placement, where 221 of 8,218 registers differ on the final database, while `equiv` proves the final netlist
-  equal to the synthesized one. Three attempts were made (a packed FIFO
-  array on the first pass; merged registers written once and flops named
-  after their register bits in this release). `scripts/rtl_lockstep.py`
-  stands in and passes (run record *RTL check: registers without a partner*).
-- Slew: the net of `g_lane[1].u_lane/shifted_pixels[21]`'s QN misses the
-  0.32 ns limit at SS on 3 pins (0.335 ns worst). Since the chain reorder it
-  also carries a scan link across the west channel; the ECO leaves flops at
-  LVT and their size, so the fix (a buffer on the link, or a reorder that
-  weighs link length) belongs at the clock tree stage and was not made.
-- Clock skew: 68.8 ps in sign-off, 72.8 ps among flops. The earliest flops
-  are on the gated weight store and window register trees and the latest on
+  its verdict turns on a pin that its own hold of `scan_en` makes dead. On
+  the floorplan database with the synthesis buffers removed it passes, and
+  moving the scan input of one flop from its tie cell to an undriven net
+  (both read 0) makes it fail with 221 or 350 registers; with the chains
+  stitched it fails on every later database, while `equiv` proves the final
+  netlist equal to the synthesized one. Four attempts were made (a packed
+  FIFO array; merged registers written once and flops named after their
+  register bits; the database experiments that found this pin). `scripts/rtl_lockstep.py`
+  stands in and passes (run record *RTL check: registers without a partner*,
+  section Scan inputs).
+- Clock skew: 59.5 ps in sign-off, 61.6 ps among `core_clk` flops. The
+  earliest flops are on the gated weight store and window register trees and the latest on
   ungated leaves in the south of the west channel, far from their H-tree tap.
   A feed of their own for such leaves (`flow/clock_channels.tcl`) delayed
-  other leaves on this tree and was undone by its own guard, so that cause is
-  traced but not removed. Why the skew grew from 79 to 134 ps over the
-  earlier passes could not be traced, since their databases are gone.
-- Hold buffers: 2,965 still drive scan inputs, on 2,356 of 6,922 links
-  within a leaf and 608 of 1,303 links between leaves; the reason for the
-  latter was not traced.
+  other leaves on this tree and was undone by its own guard. Their branches
+  from the tap are 95 to 114 um long and take 66 ps against a median leaf's
+  35 ps, and a tap twice as strong gains 1.2 ps, so the tail is set by the
+  wires; removing it needs taps in the south half of the channel, which the
+  tree builder does not place, and was not done. Why the skew grew from 79
+  to 134 ps over the earlier passes could not be traced, since their databases are gone.
+- Hold buffers on scan inputs: they follow the launching flop's load, not
+  the chain order. A link from a flop whose QN drives nothing else holds one
+  in all 284 cases, from a flop with one other load in 74% of 3,222, and
+  from more heavily loaded flops in 2 to 9%; links between leaves differ by
+  under 2 ps of clock arrival at FF in 1,007 of 1,303 cases (run record
+  *Second closure pass*). Fewer would need a smaller hold margin or slower
+  scan links, and neither was tried.
 - One clock sink, `g_lane[1].u_lane/left_word[234]`, stayed 90 um from its
   leaf buffer because no leaf lay within 30 um and 20 ps; the clock slew
-  check passes (35.0 ps worst at TT).
+  check passes (35.7 ps worst at TT).
 - At 16 lanes the block carries 18.9 frames/s of 4K, not 30 (specification,
   sections Size and Throughput budget).
 - A fault planted in a scratch copy of the RTL (the core's acknowledge toggle
