@@ -46,4 +46,13 @@ proc dfflibmap {args} {
   yosys dfflibmap {*}$args
 }
 
+# Keep registers as written
+# FSM recoding gives stream_state's flops private names, and a register merged into a
+# memory's read port comes back as a private copy once the memory is mapped
+# (retire_pointer for table_level). The RTL comparison pairs registers by name.
+proc synth {args} {
+  yosys setattr -set fsm_encoding {"none"} w:stream_state
+  yosys synth -nordff {*}$args
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl

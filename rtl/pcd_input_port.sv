@@ -36,8 +36,8 @@ module pcd_input_port (
 );
 
   localparam logic [7:0] LAST_COLUMN = 8'd159;
-  localparam logic [7:0] BASE0_FIRST = 8'd0;
-  localparam logic [7:0] BASE0_LAST  = 8'd160;
+  localparam logic [5:0] BASE0_FIRST = 6'd0;
+  localparam logic [5:0] BASE0_LAST  = 6'd40;
   localparam logic [7:0] BASE1_FIRST = 8'd180;
   localparam logic [7:0] BASE1_LAST  = 8'd220;
   localparam logic [7:0] BASE2_FIRST = 8'd230;
@@ -114,7 +114,7 @@ module pcd_input_port (
   stream_state_t stream_state_next;
   logic [11:0]   row;
   logic [7:0]    column;
-  logic [7:0]    base0;
+  logic [5:0]    base0;
   logic [7:0]    base1;
   logic [7:0]    base2;
   logic          enable_closing;
@@ -192,6 +192,8 @@ module pcd_input_port (
   end
 
   // Count beats and rows, and step the ring bases every 4, 8 and 16 rows
+  // The level-0 base counts in units of four words. Its two low bits would always be zero, and
+  // synthesis would merge them into one flop that the RTL comparison cannot pair.
   always_ff @(posedge clk) begin
     if (!rst_n || stream_state_next == STREAM_IDLE) begin
       row    <= 12'd0;
@@ -203,7 +205,7 @@ module pcd_input_port (
       row    <= row + 12'd1;
       column <= 8'd0;
       if (row[1:0] == 2'd3) begin
-        base0 <= (base0 == BASE0_LAST) ? BASE0_FIRST : base0 + 8'd20;
+        base0 <= (base0 == BASE0_LAST) ? BASE0_FIRST : base0 + 6'd5;
       end
       if (row[2:0] == 3'd7) begin
         base1 <= (base1 == BASE1_LAST) ? BASE1_FIRST : base1 + 8'd10;
@@ -243,7 +245,7 @@ module pcd_input_port (
   assign beat_data   = beat_pad ? 32'd0 : head_data;
   assign beat_row    = row;
   assign beat_column = column;
-  assign beat_base0  = base0;
+  assign beat_base0  = {base0, 2'b00};
   assign beat_base1  = base1;
   assign beat_base2  = base2;
 
