@@ -30,5 +30,12 @@ export SLEW_MARGIN = 35
 # layers M2 and M3 that the cells' pins crowd. M8 and M9 carry the supply only.
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Hold ECO on the routed database
+# Margins at the fast corner on the ECO extraction, derived in the specification (section Test):
+# the spread of hold between builds of one commit and between the flow's and sign-off's extraction,
+# and for SRAM inputs the 10% of their 50 ps hold requirement that the typical-only view leaves out.
+export PCD_HOLD_MARGIN = 6
+export PCD_SRAM_HOLD_ALLOWANCE = 5
+
 # The SRAMs ship no GDS of their own; the merge leaves their cells empty.
 export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -3,8 +3,8 @@
 # Global-route repair can leave an endpoint short of setup without SLVT. The combinational cells
 # of the violating paths on the extracted wires take the next faster threshold voltage of the
 # same footprint, a round at a time, so that no wire changes. A round that takes the worst hold
-# slack lower and under 2 ps is undone, since the sign-off extraction has read hold up to 1.6 ps
-# worse than the flow's.
+# slack lower and under the hold ECO's margin is undone, so that setup swaps never leave hold
+# buffers to the ECO router.
 
 set setup_report $::env(PCD_OUT)/eco_setup.rpt
 set hold_floor 25.0
@@ -65,7 +65,7 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   set setup_after [pcd_worst max]
   set hold_after [pcd_worst min]
-  if {$hold_after < 2.0 && $hold_after < $hold_before} {
+  if {$hold_after < $::env(PCD_HOLD_MARGIN) && $hold_after < $hold_before} {
     foreach candidate $candidates {
       lassign $candidate inst cell faster
       $inst swapMaster [$db findMaster $cell]
