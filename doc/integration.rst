@@ -33,11 +33,12 @@ access to the pins.
 
 The block uses M1 to M7 for its own signals and grid, and M8 and M9 for its
 supply straps. Route no signal across the block on any layer. Power may cross
-it on M8 and M9 only. The LEF abstract obstructs M1 to M7 over the whole block
-and gives the M8 and M9 straps as ``VDD`` and ``VSS`` pin shapes, with no
-obstruction on M8 and M9 elsewhere. The M1 to M7 obstruction stops 2.16 um
-short of the east edge, over the core margin, which holds no pins and no
-cells; keep your signals out of that strip as well. Your router therefore sees those two
+it on M8 and M9 only. The LEF abstract obstructs M1 to M7 over the whole
+outline, up to every edge. The only openings are the signal pins, each on its
+own layer and grown by that layer's minimum spacing (24 nm on M4 and M5), so
+your router can reach a pin from outside the outline on its own layer. The
+abstract gives the M8 and M9 straps as ``VDD`` and ``VSS`` pin shapes, with no
+obstruction on M8 and M9 elsewhere. Your router therefore sees those two
 layers as open between the straps, so keep your signals off them over the
 block with a routing blockage of your own. An M8 or M9 strap of yours that
 crosses the block must not short a block strap of the other net (see Supplies
@@ -276,7 +277,7 @@ Views
      - The final layout. The seven SRAM cells are empty, because the fakeram models ship no layout, and must be filled with the memories' own layout.
    * - LEF
      - ``pcd_top.lef``
-     - Abstract of the outline and the signal pins, with ``VDD`` and ``VSS`` as pins on the M8 and M9 straps and an obstruction over the whole block on M1 to M7.
+     - Abstract of the outline and the signal pins, with ``VDD`` and ``VSS`` as pins on the M8 and M9 straps and an obstruction over the whole outline on M1 to M7 that leaves only the signal pins open.
    * - Liberty
      - ``pcd_top_ss.lib``, ``pcd_top_ff.lib``
      - Timing models at SS and FF, functional mode only, each written in an OpenROAD session with only that corner loaded. They are written with the extracted wires, from the functional SDC less its ``set_driving_cell`` line. There is no TT model. The models carry none of the constraints' derates (5% on the kit's cells and nets, 10% on the SRAMs), so apply your own on-chip variation at the top.

@@ -17,6 +17,8 @@ SIZE_TOLERANCE_NM = 1
 EDGE_TOLERANCE_NM = 1
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
+# Allow each pin's opening to reach one minimum spacing of its layer past the pin, as views.tcl cuts it
+PIN_CLEARANCE_NM = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32}
 REGIONS = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 
 INTERFACES = [
@@ -131,24 +133,40 @@ def read_lef(path):
     return macro
 
 
-def covered_area(rects, width, height):
-    clipped = [(max(0, x0), max(0, y0), min(width, x1), min(height, y1)) for x0, y0, x1, y1 in rects]
+def open_boxes(rects, box):
+    """The part of box that no rectangle covers, as rectangles in slabs along x."""
+    left_edge, bottom_edge, right_edge, top_edge = box
+    clipped = [(max(left_edge, x0), max(bottom_edge, y0), min(right_edge, x1), min(top_edge, y1))
+               for x0, y0, x1, y1 in rects]
     clipped = [rect for rect in clipped if rect[0] < rect[2] and rect[1] < rect[3]]
-    edges = sorted({x for rect in clipped for x in (rect[0], rect[2])})
-    total = 0
+    edges = sorted({left_edge, right_edge} | {x for rect in clipped for x in (rect[0], rect[2])})
+    boxes = []
+    previous = []
+    start = left_edge
     for left, right in zip(edges, edges[1:]):
         spans = sorted((y0, y1) for x0, y0, x1, y1 in clipped if x0 <= left and x1 >= right)
-        length = 0
-        top = None
+        free = []
+        bottom = bottom_edge
         for y0, y1 in spans:
-            if top is None or y0 > top:
-                length += y1 - y0
-                top = y1
-            elif y1 > top:
-                length += y1 - top
-                top = y1
-        total += length * (right - left)
-    return total
+            if y0 > bottom:
+                free.append((bottom, y0))
+            bottom = max(bottom, y1)
+        if bottom < top_edge:
+            free.append((bottom, top_edge))
+        if free != previous:
+            boxes += [(start, y0, left, y1) for y0, y1 in previous]
+            start = left
+            previous = free
+    boxes += [(start, y0, right_edge, y1) for y0, y1 in previous]
+    return boxes
+
+
+def area(boxes):
+    return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+
+
+def grow(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
 
 
 def pin_edges(shapes, width, height):
@@ -629,34 +647,49 @@ def check_abstract(lef, die_plan, die_database, plan_edge, layers, ports, report
     report += ["Supply pins"] + table(["pin", "M8 shapes", "M9 shapes", "other layers", "result"], rows) + [""]
 
     # Check the obstructions
+    # Every signal layer must be obstructed over the whole outline, save each pin and its clearance, and no
+    # obstruction may lie on a pin of its own layer.
     rows = []
+    die = (0, 0, width, height)
     outline = width * height
-    uncovered = []
     for layer in SIGNAL_LAYERS + SUPPLY_LAYERS:
         rects = lef["obstructions"].get(layer, [])
-        share = 100.0 * covered_area(rects, width, height) / outline
-        if layer in SIGNAL_LAYERS:
-            result = "ok" if rects else "FAULT absent"
-            if rects and share < 100.0:
-                uncovered.append(layer)
-                result = "ok, see note"
-        else:
+        share = 100.0 * (outline - area(open_boxes(rects, die))) / outline
+        if layer in SUPPLY_LAYERS:
             result = "ok" if not rects else "FAULT present"
-        if result.startswith("FAULT"):
-            fault(f"obstruction on {layer} {result[6:]}")
-        rows.append([layer, len(rects), f"{share:.2f}%", result])
+            if rects:
+                fault(f"obstruction on {layer} present")
+            rows.append([layer, len(rects), f"{share:.2f}%", "-", "-", "-", result])
+            continue
+        shapes = [(name, rect) for name, pin in signals.items() for shape_layer, rect in pin["shapes"]
+                  if shape_layer == layer]
+        openings = [grow(rect, PIN_CLEARANCE_NM[layer]) for _, rect in shapes]
+        stray = sorted(open_boxes(rects + openings, die), key=lambda box: -area([box]))
+        at_pins = area(open_boxes(rects, die)) - area(stray)
+        covered = [name for name, rect in shapes if area(open_boxes(rects, rect)) < area([rect])]
+        problems = []
+        if not rects:
+            problems.append("absent")
+            fault(f"obstruction on {layer} absent")
+        if stray:
+            boxes = "; ".join(" ".join(microns(value) for value in box) for box in stray[:3])
+            problems.append("open away from the pins")
+            fault(f"obstruction on {layer} leaves {area(stray) / NM / NM:.3f} um2 of the outline open away from "
+                  f"the pins, in {len(stray)} {'box' if len(stray) == 1 else 'boxes'} ({boxes})")
+        if covered:
+            problems.append("pins covered")
+            fault(f"obstruction on {layer} covers {len(covered)} of {len(shapes)} pin shapes, "
+                  f"{', '.join(sorted(covered)[:3])} first")
+        result = "ok" if not problems else "FAULT " + ", ".join(problems)
+        rows.append([layer, len(rects), f"{share:.2f}%", f"{at_pins / NM / NM:.3f}", f"{area(stray) / NM / NM:.3f}",
+                     f"{len(shapes) - len(covered)} of {len(shapes)}", result])
     others = sorted(set(lef["obstructions"]) - set(SIGNAL_LAYERS) - set(SUPPLY_LAYERS))
-    report += ["Obstructions"] + table(["layer", "rects", "outline covered", "result"], rows)
+    report += ["Obstructions"] + table(["layer", "rects", "outline covered", "open at pins um2",
+                                        "open elsewhere um2", "pins open", "result"], rows)
+    report.append("An opening may reach one minimum spacing past its pin ("
+                  + ", ".join(f"{layer} {value} nm" for layer, value in PIN_CLEARANCE_NM.items()) + ").")
     if others:
         report.append(f"Obstructions on other layers: {' '.join(others)}.")
-    if uncovered:
-        boxes = sorted({rect for layer in uncovered for rect in lef["obstructions"][layer]})
-        open_area = (outline - covered_area(lef["obstructions"][uncovered[0]], width, height)) / NM / NM
-        note = (f"The obstruction on {uncovered[0]} to {uncovered[-1]} "
-                f"({'; '.join(' '.join(microns(value) for value in box) for box in boxes[:3])}) leaves "
-                f"{open_area:.1f} um2 of the {microns(width)} x {microns(height)} outline open on those layers.")
-        notes.append(note)
-        report.append(f"Note: {note}")
     report.append("")
 
 
