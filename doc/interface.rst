@@ -300,6 +300,30 @@ on. ``ahb_hreadyout`` is high and no transfer is taken while ``hresetn`` is low.
 A transfer in its address phase in the first ``hclk`` cycle after ``hresetn``
 rises is taken.
 
+A transfer that ``hresetn`` cuts off gets no response, and a cut read has no
+effect. What a cut write does depends on the first rising edge of ``hclk`` that
+samples ``hresetn`` low, counted from edge A, the edge that takes the
+transfer's address phase:
+
+======================================  =============================================================
+``hresetn`` first sampled low           effect of the write
+======================================  =============================================================
+at A or earlier                         none, the transfer is not taken
+at A+1                                  none, the request has not left the ``hclk`` side
+at A+2 or A+3                           it takes effect or not, depending on the phase of ``core_clk``
+at A+4 or later, before the response    it takes effect
+======================================  =============================================================
+
+The request and the core copy of ``hresetn`` reach ``core_clk`` through
+separate synchronizers, so at A+2 and A+3 either may arrive first. The table
+holds at the clock frequencies given under Ports. A cut write takes effect at
+most once and before ``hresetn`` rises, and a cut weight commit leaves either
+the whole old or the whole new word in the bank. The core does not perform the
+request that it holds at the reset again, whether that request was answered
+before the reset or cut off by it, and the answer to a cut request is
+discarded. The first transfer after ``hresetn`` rises therefore gets its own
+response and read data.
+
 No port accepts a transfer while the logic behind it is in reset.
 
 Scan

@@ -16,6 +16,7 @@ module pcd_tb;
   localparam logic [13:0] THRESH_L1    = 14'h002C;
   localparam logic [13:0] THRESH_L0    = 14'h0030;
   localparam logic [13:0] COUNTERS     = 14'h0040;
+  localparam logic [13:0] BEATS        = 14'h0060;
   localparam logic [13:0] STALLS       = 14'h0064;
   localparam logic [13:0] WEIGHTS      = 14'h2000;
 
@@ -143,11 +144,13 @@ module pcd_tb;
   real period_ns;
   real core_high_ns;
   real core_low_ns;
+  real hclk_stretch_ns;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
     core_clk = 1'b0;
     hclk = 1'b0;
+    hclk_stretch_ns = 0.0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       fail("no +period_ns given");
     core_high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
@@ -159,10 +162,35 @@ module pcd_tb;
       end
       begin
         #0.2;
-        forever #1.25 hclk = ~hclk;
+        forever begin
+          #1.25 hclk = 1'b1;
+          #1.25 hclk = 1'b0;
+
+          // Lengthen this low phase once when asked, which moves hclk against core_clk
+          if (hclk_stretch_ns > 0.0) begin
+            #(hclk_stretch_ns);
+            hclk_stretch_ns = 0.0;
+          end
+        end
       end
     join_none
   end
+
+  // Place the next rising edge of hclk at a fraction of a core_clk period after a rising edge of core_clk.
+  // Call it 100 ps after a rising edge of hclk.
+  task automatic set_hclk_phase(input real fraction);
+    real offset;
+
+    offset = $realtime - 0.1 + 2.5 - core_low_ns;
+    offset = offset - period_ns * $floor(offset / period_ns);
+    hclk_stretch_ns = fraction * period_ns - offset;
+    if (hclk_stretch_ns < 0.0)
+      hclk_stretch_ns = hclk_stretch_ns + period_ns;
+  endtask
+
+  function automatic real fraction_of(input real value);
+    return value - $floor(value);
+  endfunction
 
   // Watchdog
   real watchdog_ns;
@@ -1091,11 +1119,31 @@ module pcd_tb;
     finish_case();
   endtask
 
-  // One transfer with hresetn held for its minimum length from a given hclk cycle of it
+  // One transfer with hresetn held for its minimum length from a given hclk cycle of it. Every call moves
+  // hclk against core_clk and delays hresetn after the hclk edge by its own amount, the delay staying
+  // within the port's input delay.
+  int reset_trials;
+  int reset_taken [2];
+  int reset_missed [2];
+
+  initial begin
+    reset_trials = 0;
+    reset_taken = '{0, 0};
+    reset_missed = '{0, 0};
+  end
+
   task automatic ahb_reset_during(input int kind, input int cycle, input logic [31:0] value, output int resp,
                                   output int answer, output logic [31:0] answer_data);
+    real phase;
+    real delay_ns;
+
     answer = RESET;
     answer_data = 32'h0;
+    phase = fraction_of(reset_trials * 0.618034);
+    delay_ns = 0.9 * fraction_of(reset_trials * 0.414214);
+    reset_trials++;
+    hclk_step();
+    set_hclk_phase(phase);
     hclk_step();
     fork
       begin
@@ -1104,7 +1152,8 @@ module pcd_tb;
         case (kind)
           0: u_ahb.push(1'b0, THRESH_L2, 32'h0);
           1: u_ahb.push(1'b1, THRESH_L2, value);
-          default: u_ahb.push(1'b1, weight_address(201, 7), value);
+          2: u_ahb.push(1'b1, weight_address(201, 7), value);
+          default: u_ahb.push(1'b1, CTRL, value);
         endcase
         u_ahb.run(1'b1);
         resp = u_ahb.op_resp[0];
@@ -1112,8 +1161,10 @@ module pcd_tb;
       begin
         if (cycle > 0)
           repeat (cycle) hclk_step();
+        #(delay_ns);
         hresetn <= 1'b0;
         repeat (8) hclk_step();
+        #(delay_ns);
         hresetn <= 1'b1;
       end
 
@@ -1136,6 +1187,23 @@ module pcd_tb;
     join
   endtask
 
+  // Check the effect of a write cut by hresetn. Cycle c means that hresetn is first sampled low c hclk
+  // cycles after the edge that takes the address phase.
+  task automatic check_cut_write(input int cycle, input logic taken, input string what);
+    if (cycle <= 1 && taken)
+      fail($sformatf("%s: took effect, though it never left the hclk side", what));
+    if (cycle >= 4 && !taken)
+      fail($sformatf("%s: had no effect, though the core had taken it before its copy of hresetn", what));
+
+    // Count the cycles where either outcome is allowed
+    if (cycle == 2 || cycle == 3) begin
+      if (taken)
+        reset_taken[cycle - 2]++;
+      else
+        reset_missed[cycle - 2]++;
+    end
+  endtask
+
   // Check what hresetn must leave alone
   task automatic check_after_hresetn(input logic enable, input string what);
     logic [31:0] status;
@@ -1145,6 +1213,126 @@ module pcd_tb;
     read_okay(STATUS, status);
     if (status[1] !== 1'b0)
       fail($sformatf("%s: STATUS.ROW_ERROR set (STATUS 0x%08h)", what, status));
+  endtask
+
+  // Beats discarded outside a stripe, which keep BEATS counting
+  logic discard_running;
+  logic discard_busy;
+
+  initial begin
+    discard_running = 1'b0;
+    discard_busy = 1'b0;
+  end
+
+  task automatic discard_beats();
+    logic done;
+
+    discard_busy = 1'b1;
+    while (discard_running)
+      u_source.send(32'h0, 1'b0, 1'b0, done);
+    discard_busy = 1'b0;
+  endtask
+
+  task automatic start_discard();
+    discard_running = 1'b1;
+    fork
+      discard_beats();
+    join_none
+  endtask
+
+  task automatic stop_discard();
+    discard_running = 1'b0;
+    while (discard_busy)
+      @(posedge core_clk);
+  endtask
+
+  // Counter clear cut by hresetn. The count of requests since the last reset sets the toggles' state at
+  // the cut, and BEATS then tells whether a clear acted once, not at all, or again after the reset.
+  // A transfer in the first cycle after the reset replaces the held address before the core side leaves
+  // its reset, so the trials also leave the bus idle after it to show the held request itself.
+  task automatic clear_cut_trial(input int cycle, input int requests, input logic first_cycle,
+                                 input logic [31:0] marker);
+    int previous_address;
+    int previous_response;
+    int cut_address;
+    int middle;
+    int last;
+    int count;
+    int cut_resp;
+    int answer;
+    int resp;
+    logic [31:0] data;
+    logic taken;
+    string what;
+
+    what = $sformatf("counter clear with hresetn from hclk cycle %0d", cycle);
+    if (requests % 2 == 1)
+      what = {what, " after an odd number of requests"};
+    else
+      what = {what, " after an even number of requests"};
+    if (first_cycle)
+      what = {what, ", read in the first cycle"};
+    else
+      what = {what, ", bus idle after it"};
+
+    // Start the count from a reset of the handshake
+    pulse_hresetn(8);
+    previous_address = 0;
+    previous_response = 0;
+    for (int i = 0; i < requests; i++) begin
+      previous_address = u_source.accepted;
+      write_okay(CTRL, 32'h3);
+      previous_response = u_source.accepted;
+    end
+    repeat (16) hclk_step();
+
+    // Cut the next clear and note the beats up to the middle of the reset
+    cut_address = u_source.accepted;
+    middle = 0;
+    fork
+      ahb_reset_during(3, cycle, 32'h3, cut_resp, answer, data);
+      begin
+        @(negedge hresetn);
+        #(RESET_NS / 2.0);
+        middle = u_source.accepted;
+      end
+    join
+
+    if (!first_cycle)
+      repeat (8) hclk_step();
+    u_ahb.read(THRESH_L0, data, resp, 1'b1);
+    if (resp != OKAY || data !== marker)
+      fail($sformatf("%s: first read after it gave %s 0x%08h, expected OKAY 0x%08h", what, response_name(resp),
+                     data, marker));
+
+    // Stop the beats and read the count since the last clear
+    repeat (8) hclk_step();
+    stop_discard();
+    last = u_source.accepted;
+    read_okay(BEATS, data);
+    start_discard();
+    count = int'(data);
+
+    // Expect one clear before the middle of the reset, or none since the one before it
+    taken = count <= last - cut_address;
+    if (count < last - middle)
+      fail($sformatf("%s: BEATS is %0d, so the counters were cleared after the middle of the reset (%0d beats)",
+                     what, count, last - middle));
+    else if (!taken && (count < last - previous_response || count > last - previous_address))
+      fail($sformatf("%s: BEATS is %0d, expected %0d to %0d after its own clear or %0d to %0d after the one before",
+                     what, count, last - middle, last - cut_address, last - previous_response,
+                     last - previous_address));
+    else if (cut_resp == ERROR || answer == ERROR)
+      fail($sformatf("%s ended with ERROR", what));
+    else if (cycle <= 0 && (cut_resp != RESET || answer != RESET))
+      fail($sformatf("%s was taken while hresetn was low", what));
+    else if ((cut_resp == OKAY || answer == OKAY) && !taken)
+      fail($sformatf("%s: clear answered OKAY did not act (BEATS %0d)", what, count));
+    else
+      check_cut_write(cycle, taken, what);
+    check_after_hresetn(1'b1, what);
+    $display("%s: answer %s, clear %s, BEATS %0d (%0d to %0d for one clear)", what, response_name(answer),
+             taken_name(taken), count, last - middle, last - cut_address);
   endtask
 
   // AHB reset alone
@@ -1235,6 +1423,7 @@ module pcd_tb;
                            new_value));
           if (cycle <= 0 && data !== old_value)
             fail($sformatf("%s: write not taken reached THRESH_L2 (0x%08h)", what, data));
+          check_cut_write(cycle, data === new_value, what);
           if ((cut_resp == OKAY || answer == OKAY) && data !== new_value)
             fail($sformatf("%s: write answered OKAY left THRESH_L2 at 0x%08h, expected 0x%08h", what, data,
                            new_value));
@@ -1301,6 +1490,7 @@ module pcd_tb;
         fail($sformatf("%s: weight word 201 reads %064h, neither the old nor the new word", what, readback));
       if (cycle <= 0 && readback !== current)
         fail($sformatf("%s: commit not taken reached the bank", what));
+      check_cut_write(cycle, readback === pattern, what);
       if ((cut_resp == OKAY || answer == OKAY) && readback !== pattern)
         fail($sformatf("%s: commit answered OKAY did not reach the bank", what));
       check_word(202, neighbour, what);
@@ -1319,6 +1509,24 @@ module pcd_tb;
     check_word(201, pattern, "reload after hresetn in a commit");
     check_word(0, weights[0], "network weights after hresetn");
     check_word(NETWORK_WORDS - 1, weights[NETWORK_WORDS - 1], "network weights after hresetn");
+
+    // Reset in each cycle of a counter clear, after an odd and an even number of requests
+    write_okay(THRESH_L0, 32'h5A5A_0F0F);
+    set_enable(1'b1);
+    start_discard();
+    write_okay(CTRL, 32'h3);
+    length = u_ahb.op_waits[0];
+    $display("A counter clear takes %0d hclk cycles", length);
+    for (int cycle = -1; cycle <= length + 2; cycle++)
+      for (int requests = 1; requests <= 2; requests++)
+        for (int first_cycle = 0; first_cycle < 2; first_cycle++)
+          clear_cut_trial(cycle, requests, first_cycle[0], 32'h5A5A_0F0F);
+    stop_discard();
+
+    $display("Writes with hresetn from hclk cycle 2: %0d took effect, %0d did not", reset_taken[0],
+             reset_missed[0]);
+    $display("Writes with hresetn from hclk cycle 3: %0d took effect, %0d did not", reset_taken[1],
+             reset_missed[1]);
   endtask
 
   // Both resets, in several orders, around a transfer
