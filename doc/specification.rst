@@ -371,13 +371,31 @@ routed wires and by 1.6 ps more against sign-off extraction, 16.5 ps in all.
 The margin is that gap rounded up, so that a layout that meets the margin in
 the flow keeps positive hold slack in sign-off.
 
+Hold is repaired once more after detailed routing, in the ECO stage, on the
+extracted wires at the fast corner: to 6 ps at every endpoint and to 11 ps at
+the SRAM inputs. The cells of each short path, the launching flop included,
+take a slower threshold voltage of the same footprint where their setup slack
+allows, so that no wire changes. Detailed routing repeats exactly on one machine at a fixed
+thread count. Two runs from the second closure pass's global-route database at
+8 threads gave byte-identical databases. A rebuild of the same commit on
+another machine routed differently, and its worst hold slack (row bank 2
+``we_in``) came out 3.9 ps lower and its worst setup slack 4.2 ps lower.
+Sign-off extraction has read the worst hold slack up to 1.6 ps below the
+flow's. The 6 ps margin covers the spread between machines and that gap. The
+SRAM inputs take 5 ps more, which is what a 10% larger requirement than the
+50 ps hold of their typical-only view would take (section Floorplan). The
+threshold swaps of the same stage bring setup to 5 ps at the slow corner, the
+spread of setup between the two machines rounded up.
+
 Vt plan
 -------
 
 LVT is the base Vt, flops and clock buffers included. SLVT is placed only by a
 slack-driven swap after each repair, and a flow script counts it against the
 cap of 25% of standard-cell instances (fill, tap and decap excluded). RVT is
-used where slack allows, for leakage.
+used where slack allows, for leakage. The hold ECO after routing may slow a
+launching flop to RVT where its path is short of the hold margin, and only the
+flops in the ECO's swap list may be RVT.
 
 Floorplan
 ---------

@@ -72,8 +72,9 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: round $round, $changed drivers swapped"
   if {!$changed} break
 }
-# Then the cells of paths still short of setup
+# Then the cells of paths still short of setup, and those of paths short of hold
 source $::env(PCD_ROOT)/flow/eco_setup.tcl
+source $::env(PCD_ROOT)/flow/eco_hold.tcl
 
 set f [open $::env(PCD_OUT)/eco_swaps.txt w]
 foreach swap $swapped { puts $f $swap }

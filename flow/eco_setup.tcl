@@ -1,13 +1,14 @@
 # Setup ECO by threshold swaps
 #
 # Global-route repair can leave an endpoint short of setup without SLVT. The combinational cells
-# of the violating paths on the extracted wires take the next faster threshold voltage of the
-# same footprint, a round at a time, so that no wire changes. A round that takes the worst hold
+# of the paths under the setup margin on the extracted wires take the next faster threshold voltage
+# of the same footprint, a round at a time, so that no wire changes. A round that takes the worst hold
 # slack lower and under the hold ECO's margin is undone, so that setup swaps never leave hold
 # buffers to the ECO router.
 
 set setup_report $::env(PCD_OUT)/eco_setup.rpt
 set hold_floor 25.0
+set setup_margin $::env(PCD_SETUP_MARGIN)
 set setup_swaps {}
 set swapped_names [dict create]
 
@@ -18,10 +19,10 @@ proc pcd_worst {min_max} {
 for {set round 1} {$round <= 8} {incr round} {
   set setup_before [pcd_worst max]
   set hold_before [pcd_worst min]
-  if {$setup_before >= 0.0} break
+  if {$setup_before >= $setup_margin} break
 
-  # Collect the swappable cells of the violating paths
-  report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 \
+  # Collect the swappable cells of the paths under the margin
+  report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin \
     -format full -digits 3 > $setup_report
   set f [open $setup_report]
   set text [read $f]

@@ -173,15 +173,13 @@ define pcd_run_back
 	@test -s $(3) || { echo "flow: ERROR: $(1) wrote no $(3)"; exit 1; }
 endef
 
-# ECO on the routed database: faster drivers for the nets that detailed routing left slow,
-# hold buffers where the extracted wires leave less than the margin, then the fillers
+# ECO on the routed database: faster drivers for the nets and paths that detailed routing left
+# slow, slower cells on the paths that it left short of hold, then the fillers
 $(PCD_BUILD)/eco.done: $(PCD_BUILD)/route.done $(PCD_BUILD)/stamps/eco.hash
 	mkdir -p $(PCD_BUILD)/eco
 	$(call pcd_run_back,eco.tcl,5_2_eco,$(PCD_BUILD)/eco/eco.summary,PCD_OUT=$(PCD_BUILD)/eco)
 	$(call pcd_run_back,eco_apply.tcl,5_2_eco_apply,$(PCD_BUILD)/eco/5_2_route_eco.odb,PCD_OUT=$(PCD_BUILD)/eco)
 	cp $(PCD_BUILD)/eco/5_2_route_eco.odb $(ORFS_RESULTS)/5_2_route.odb
-	$(call pcd_run_back,eco_hold.tcl,5_2_eco_hold,$(PCD_BUILD)/eco/5_2_route_hold.odb,PCD_OUT=$(PCD_BUILD)/eco)
-	cp $(PCD_BUILD)/eco/5_2_route_hold.odb $(ORFS_RESULTS)/5_2_route.odb
 	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -14,6 +14,7 @@ TOP_LAYER = "M7"
 SITE = 0.054
 PIN_TRACK = 0.048
 SCAN_FLOP = re.compile(r"^SDFHx[1-4]_ASAP7_75t_L$")
+SLOWED_FLOP = re.compile(r"^SDFHx[1-4]_ASAP7_75t_R$")
 BUFFER = re.compile(r"^(BUFx|HB)\w*_ASAP7_75t_\w+$")
 
 # SRAMs from west to east: name, master, side of the pin face, flush with the south edge
@@ -300,8 +301,20 @@ def scan_enable_source(iterm, known={}):
     return None
 
 
-def check_scan(block, plain_patterns, chains):
-    flops = plain = stitched = tied = 0
+def read_hold_swaps(path):
+    swaps = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 3:
+            stop(f"{path} line {number}: expected instance, old and new cell")
+        swaps[words[0]] = words[2]
+    return swaps
+
+
+def check_scan(block, plain_patterns, chains, swaps):
+    flops = plain = stitched = tied = slowed = 0
     wrong = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -312,7 +325,9 @@ def check_scan(block, plain_patterns, chains):
         if any(re.search(pattern, name) for pattern in plain_patterns):
             plain += 1
             continue
-        if not SCAN_FLOP.match(master.getName()):
+        if SLOWED_FLOP.match(master.getName()) and swaps.get(name) == master.getName():
+            slowed += 1
+        elif not SCAN_FLOP.match(master.getName()):
             wrong.append(f"{name} is a {master.getName()}")
             continue
         if scan_enable_source(inst.findITerm("SE")) != "scan_en":
@@ -323,7 +338,8 @@ def check_scan(block, plain_patterns, chains):
             tied += 1
         else:
             stitched += 1
-    say(f"flops: {flops}, of which {flops - plain - len(wrong)} LVT SDFH scan flops and {plain} plain by plan")
+    say(f"flops: {flops}, of which {flops - plain - len(wrong) - slowed} LVT SDFH scan flops, "
+        f"{slowed} slowed to RVT by the hold ECO and {plain} plain by plan")
     say(f"scan inputs: {stitched} stitched, {tied} tied low")
     for message in wrong[:10]:
         fail(message)
@@ -354,10 +370,11 @@ def main():
     parser.add_argument("--outline", required=True, help="generated outline (floorplan.mk)")
     parser.add_argument("--plain-flop", action="append", default=[], help="regular expression of flops kept plain")
     parser.add_argument("--chains", type=int, default=0, help="require this many stitched chains")
+    parser.add_argument("--eco-swaps", help="swap list of the ECO, whose RVT scan flops are allowed")
     parser.add_argument("--inject", choices=FAULTS, help="break the loaded design in memory, to see the check fail")
     args = parser.parse_args()
 
-    for path in (args.odb, args.floorplan_odb, args.config, args.outline):
+    for path in (args.odb, args.floorplan_odb, args.config, args.outline) + ((args.eco_swaps,) if args.eco_swaps else ()):
         if not Path(path).is_file():
             stop(f"missing input {path}")
     try:
@@ -386,7 +403,7 @@ def main():
     say("routing layers")
     check_layers(settings)
     say("scan")
-    check_scan(block, args.plain_flop, args.chains)
+    check_scan(block, args.plain_flop, args.chains, read_hold_swaps(args.eco_swaps) if args.eco_swaps else {})
 
     if failures:
         say(f"FAIL: {len(failures)} problems")

@@ -36,7 +36,7 @@ check gather_latency python3 scripts/gather_latency.py
 check slvt python3 scripts/count_slvt.py "$results/6_final.odb"
 check floorplan python3 scripts/check_floorplan.py --odb "$results/6_final.odb" \
   --floorplan-odb "$results/2_1_floorplan.odb" --config flow/config.mk \
-  --outline build/flow/floorplan/floorplan.mk --chains 16
+  --outline build/flow/floorplan/floorplan.mk --chains 16 --eco-swaps build/flow/eco/eco_swaps.txt
 
 for name in "${failures[@]}"; do
   echo "checks: failed: $name"
