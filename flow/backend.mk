@@ -37,8 +37,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PCD_HOLD_MARGIN = 6
 export PCD_SRAM_HOLD_ALLOWANCE = 5
 
-# Setup margin of the ECO's threshold swaps on the same extraction, for the spread of setup between builds
-export PCD_SETUP_MARGIN = 5
-
 # The SRAMs ship no GDS of their own; the merge leaves their cells empty.
 export GDS_ALLOW_EMPTY = fakeram7_.*

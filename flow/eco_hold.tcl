@@ -9,7 +9,6 @@
 # is undone.
 
 set hold_margin $::env(PCD_HOLD_MARGIN)
-set setup_margin $::env(PCD_SETUP_MARGIN)
 set setup_floor [expr {$setup_margin + 20.0}]
 set hold_report $::env(PCD_OUT)/eco_hold.rpt
 set hold_swaps {}

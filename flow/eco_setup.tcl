@@ -8,7 +8,8 @@
 
 set setup_report $::env(PCD_OUT)/eco_setup.rpt
 set hold_floor 25.0
-set setup_margin $::env(PCD_SETUP_MARGIN)
+# Swap to 5 ps at SS, the spread of setup between builds of one commit rounded up (specification, section Test)
+set setup_margin 5.0
 set setup_swaps {}
 set swapped_names [dict create]
 
