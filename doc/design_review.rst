@@ -84,6 +84,21 @@ First round
      - minor
      - After the tree each chain is put in order of falling leaf arrival, so every link joins flops of one leaf or runs from a later to an earlier leaf. The hold margin is 18 ps, the 16.5 ps gap measured on the third pass between the repair's estimate and sign-off, rounded up (*Pyramid cascade detector: specification*, section Test).
      - Run *Closure pass* (runs/): hold buffers inserted after the tree 3,049 (third pass 6,100); in the global-route database 3,737, of which 2,965 drive a scan input (third pass 8,785 and 5,927); standard-cell area 7,929 um2 (8,290); power 78.0 mW (78.2); worst hold at FF +4.3 ps (+3.5). The closure pass's one slew miss (a gather flop's net, 0.335 ns at SS) was laid to the reorder; run *Second closure pass* found its scan link 6 um long and its functional load 91 um away, estimated at 241 ps and extracted at 335 ps, and repairs slew to 65% of the limit after the reorder and at global route. In that run's global-route database, links whose launching flop's QN drives nothing else hold a hold buffer in all 284 cases, those whose QN has one other load in 74% of 3,222, those with two or more in 2 to 9%, and links between leaves differ by under 2 ps of clock arrival at FF in 1,007 of 1,303 cases: the remaining hold buffers on scan inputs answer the fast clock-to-output of lightly loaded flops against the hold margin and uncertainty, not the order of the chains.
+   * - R14
+     - The sign-off RTL comparison pairs registers by name. Synthesis gave some of them private names or a second copy: FSM recoding made ``stream_state`` one-hot with two private state flops, ``memory_dff`` merged ``retire_pointer`` into the read port of ``table_level`` and ``memory_map`` brought it back as a private copy, and the two always-zero low bits of the level-0 ring base were merged into one flop. The check then paired them by function, which failed once the chains drove their scan inputs (10 RTL and 14 netlist registers without a partner, 221 registers differing, on release 1.1's final database).
+     - minor
+     - Synthesis runs with ``-nordff`` and keeps the encoding of ``stream_state`` (``fsm_encoding`` none), both in ``flow/synth.tcl``, and the level-0 ring base counts in units of four words, so that it has no constant bits. Every register keeps the name of its RTL register.
+     - Run record *Release 1.2 pass*, section RTL check: ``signoff run --only rtl`` passes on the stitched floorplan database (6 of 6 items, 106 s) and on the placed database (115 s) of that pass, and on the final database in that pass's sign-off (6 of 6 items). Bench, coverage and mutants after the RTL change: bench 16 of 16 items, coverage 99.24% of lines and 98.38% of branches, mutants 29 of 30 and 20 of 20.
+   * - R15
+     - The interface guide did not say what a register transfer that ``hresetn`` cuts off does, and the ``ahb_reset`` run accepted either outcome. A fault planted in a scratch copy of the RTL (``hresetn`` no longer clears the core side's acknowledge toggle, so the core performs its held request again after the reset) passed the run.
+     - minor
+     - The interface guide (section Resets) states the outcome by the edge of ``hclk`` that first samples ``hresetn`` low: no effect up to one edge after the address phase, either outcome at the next two, the full effect after that, never twice. No RTL change was needed.
+     - Run ``ahb_reset``: a counter clear cut in every cycle after an odd and an even number of requests, with a first-cycle read or an idle bus after the reset, ``BEATS`` checked against one clear or none, and ``hclk`` moved against ``core_clk`` before each trial. The planted fault now fails 11 of its 40 trials (testbench guide, section Mutants).
+   * - R16
+     - The worst hold slack at the fast corner (+7.5 ps at row bank 2 ``we_in``, an estimate on the typical-only SRAM view) was smaller than the spread between two builds of one commit on two machines (+3.6 ps on the rebuild), and nothing after routing repaired hold.
+     - minor
+     - The ECO stage repairs hold on the extracted routed database at FF by slower threshold voltages of the same footprint, to 6 ps at every endpoint and 11 ps at the SRAM inputs, and its setup swaps work to 5 ps (*Pyramid cascade detector: specification*, section Test).
+     - Run record *Release 1.2 pass*, section Margins: two detailed routes of one global-route database on this machine at 8 threads gave byte-identical databases; on the second closure pass's routed database the hold swaps took the worst hold with the SRAM allowance from +2.5 to +6.7 ps; on the release pass the ECO made one hold swap (``l0_push_entry[30]`` to RVT), and sign-off read +11.5 ps at the SRAM inputs but +5.3 ps on the ``hresetn`` port path to ``hreset_history[0]``, under the margin, which the flow's timing had not shown under it (cause not traced).
 
 Second round
 ------------

@@ -12,8 +12,8 @@ synthesis. Its behaviour at the ports and registers is given in *Pyramid
 cascade detector: interface*, and its design in *Pyramid cascade detector:
 specification*.
 
-Every figure measured on the layout is from the second closure pass (run
-record *Second closure pass*) and is kept in the two tables under Results of the
+Every figure measured on the layout is from the release 1.2 pass (run
+record *Release 1.2 pass*) and is kept in the two tables under Results of the
 last pass, which each new pass replaces. The block is not signed off.
 
 Placing the block
@@ -307,11 +307,12 @@ corners loaded, the FF model takes the SS clock-to-output. The view SDC has no
 driving cell because the timing model would count the driver into every arc,
 so give your own drivers at the top.
 
-No sign-off check has been run on the views. The views of the second closure
-pass were read back once with ``make views-readback`` (run record *Second
-closure pass*, section Hand-off views): the outline, pin edges and layers, supply pins and
-obstructions match the floorplan, and the Liberty checks and delays of 11
-ports match the block's own timing without derates to within 8.4 ps.
+No sign-off check has been run on the views. The views of the release 1.2
+pass were read back once with ``make views-readback`` (run record *Release
+1.2 pass*): the outline, pin edges and layers and supply pins match the
+floorplan, M1 to M7 are obstructed over the whole outline with openings only
+at the pins, and the Liberty checks and delays of 11 ports match the block's
+own timing without derates to within 7.5 ps at SS and 3.6 ps at FF.
 
 Estimates
 ~~~~~~~~~
@@ -337,67 +338,67 @@ stand until memories with views at every corner replace the fakeram models.
 Results of the last pass
 ------------------------
 
-The figures below are from the second closure pass (run record *Second
-closure pass*) and are replaced by each new pass. "Sign-off" is that pass's ``signoff run`` with
+The figures below are from the release 1.2 pass (run record *Release 1.2
+pass*) and are replaced by each new pass. "Sign-off" is that pass's ``signoff run`` with
 ``--record``, whose figures the project keeps in ``runs/signoff.csv``, and
 "own checks" are the project's checks on the same final database. The pass
-ended in SIGNOFF OPEN with ``rtl`` open on its tool row, so the block is not
-signed off (see the README).
+ended in SIGNOFF FAIL, on one pin over the slew limit and an outline under
+the frozen one, so the block is not signed off (see the README).
 
 .. list-table:: Timing and clocks
    :header-rows: 1
    :widths: 30 36 14 20
 
    * - figure
-     - second closure pass
+     - release 1.2 pass
      - limit
      - from
    * - setup slack, functional mode, SS / TT / FF
-     - +9.2 / +144.3 / +206.6 ps
+     - +18.2 / +156.0 / +216.0 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, functional mode, SS / TT / FF
-     - +29.3 / +17.3 / +7.5 ps
+     - +24.2 / +11.9 / +5.3 ps
      - 0 ps
      - sign-off, slack
    * - setup slack, shift mode, SS
-     - +2154 ps
+     - +2152 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, shift mode, SS / TT / FF
-     - +29.3 / +17.3 / +7.5 ps
+     - +24.2 / +11.9 / +5.3 ps
      - 0 ps
      - sign-off, slack
    * - SRAM input and read paths at SS (estimate)
-     - +207.0 ps into the SRAMs, +205.5 ps from their outputs
+     - +222.7 ps into the SRAMs from flops, +213.3 ps from their outputs
      - 0 ps
      - own STA on the sign-off SS SPEF, functional mode
    * - SRAM input hold at FF (estimate)
-     - +7.5 ps worst, row bank 2 ``we_in``, which is also the block's worst hold
+     - +11.5 ps worst, list bank 1 ``wd_in[25]``; the block's worst hold, +5.3 ps, is the ``hresetn`` port path
      - 0 ps
      - sign-off, functional mode at FF
    * - ``core_clk`` mean clock arrival (latency), SS / TT / FF
-     - 376 / 279 / 225 ps
+     - 377 / 280 / 225 ps
      -
      - sign-off, clocks
    * - ``hclk`` mean clock arrival (latency), SS / TT / FF
-     - 134 / 96 / 76 ps
+     - 136 / 96 / 75 ps
      -
      - sign-off, clocks
    * - clock skew
-     - 59.5 ps; ``core_clk`` flops alone 61.6 ps at the latest corner
+     - 64.1 ps; ``core_clk`` flops alone 66.5 ps at the latest corner
      -
      - sign-off, clocks; own clock report
    * - port skew
-     - 36 ps worst; every port-skew item of both modes passes
+     - 39 ps worst; every port-skew item of both modes passes
      - 5% of the period or 30 ps of the mean
      - sign-off, clocks
    * - clock slew, worst at TT
-     - 35.7 ps
+     - 28.6 ps
      - 60 ps
      - sign-off, clocks
    * - data slew, worst at SS
-     - 0.301 ns, no pin over
+     - 0.397 ns on one pin, ``g_lane[3].u_lane/left_word[247]/SI``, over the limit; every other pin under it
      - 0.32 ns
      - sign-off, electrical
 
@@ -406,7 +407,7 @@ signed off (see the README).
    :widths: 30 36 14 20
 
    * - figure
-     - second closure pass
+     - release 1.2 pass
      - limit
      - from
    * - power at 1.1 GHz, workload, typical corner
@@ -422,23 +423,23 @@ signed off (see the README).
      - none
      - sign-off, power
    * - static drop, block alone, worst rail
-     - 1.38%
+     - 1.36%
      - 2.5% with yours
      - sign-off, ir
    * - static drop left for the SoC, each rail
-     - 1.12% (2.5% less the block's)
+     - 1.14% (2.5% less the block's)
      -
      - derived
    * - standard cells, placed
-     - 59,144
+     - 59,225
      -
      - sign-off, size
    * - LVT, RVT and SLVT cells
-     - 21,224 (35.9%), 37,920 (64.1%), 0
+     - 21,937 (37.0%), 37,238 (62.9%), 50 (0.08%)
      - SLVT 25%
      - own checks, SLVT count
    * - signal layers used
-     - M2 to M7, 490,186 um
+     - M2 to M7, 493,658 um
      - M1 to M7
      - sign-off, routing
    * - DRC, LVS, router markers
@@ -446,7 +447,7 @@ signed off (see the README).
      - clean
      - sign-off, drc, lvs, routing
    * - scan chains
-     - 16 chains, 8,241 flops, 89 to 545 flops a chain, shift passed on the final netlist
+     - 16 chains, 8,234 flops, 89 to 544 flops a chain, shift passed on the final netlist
      -
      - own checks, scan shift
    * - length and inversion of each chain
@@ -454,10 +455,10 @@ signed off (see the README).
      -
      - ``make views``
    * - views
-     - nine files, PASS in 304 s; read back with no structural fault
+     - nine files, PASS in 401 s; read back with no structural fault in 201 s
      -
-     - ``make views`` on the second closure pass's final database
+     - ``make views`` on the release 1.2 pass's final database
    * - verdict
-     - SIGNOFF OPEN, 26 checks passed, ``rtl`` (tool row) open
+     - SIGNOFF FAIL, 25 checks passed, ``electrical`` and ``goals`` failed; ``rtl`` passes
      - SIGNOFF PASS
      - sign-off

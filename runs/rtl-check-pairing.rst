@@ -182,3 +182,16 @@ built. The chains must drive the scan inputs, so the flow cannot give the
 check what it pairs on: the row in ``signoff/pending`` stays a tool row with
 these figures, and ``scripts/rtl_lockstep.py`` keeps standing in. This was the
 fourth attempt on this check.
+
+Fifth attempt
+-------------
+
+The registers that the check lost were those that synthesis had given a
+private name or a second copy: a register merged into a memory's read port
+and extracted again, the state flops of a recoded FSM, and two always-zero
+bits merged into one flop. With synthesis keeping them as written and the
+ring base counting without constant bits, the check passes on the stitched
+floorplan, placed and final databases, and the tool row is gone (run record
+*Release 1.2 pass*, section RTL check). The dead scan input found above still
+turns the verdict when a register can be paired only by function; no
+register needs that any more.

@@ -26,3 +26,9 @@ closure-pass,pcd_top RTL of commit 431a899,sign-off (func SS setup; func FF hold
 second-closure-pass,pcd_top RTL of commit 431a899,clock tree with repair,0.00062,0.0,0.018,not run,not run,
 second-closure-pass,pcd_top RTL of commit 431a899,global route with repair,-0.0114,not read,0.018,0,not run,
 second-closure-pass,pcd_top RTL of commit 431a899,sign-off (func SS setup; func FF hold),0.0092,0.0,0.0075,0,0 DRC; 0 router markers,7963
+release-1.2-pass,pcd_top RTL of commit 7dfa815,clock tree with repair,0.0016,0.0,0.018,not run,not run,
+release-1.2-pass,pcd_top RTL of commit 7dfa815,global route with repair,-0.0151,-0.239,0.018,0,not run,
+release-1.2-pass,pcd_top RTL of commit 7dfa815,eco on the routed database (flow extraction),0.0175,0.0,0.0115,not run,0 router markers,
+release-1.2-pass,pcd_top RTL of commit 7dfa815,sign-off (func SS setup; func FF hold),0.0182,0.0,0.0053,0,0 DRC; 0 router markers,7974
+route-repeat,pcd_top RTL of commit 431a899 (second closure pass's global-route database),detailed route again at 8 threads: byte-identical database,not read,not read,not read,0,0 router markers,
+hold-eco-routing-trial,pcd_top RTL of commit 431a899 (second closure pass's routed database),one hold buffer and a detailed route of its nets: full route started and stopped,not read,not read,not read,not run,not run,
