@@ -162,7 +162,11 @@ Sign-off
 --------
 
 ``signoff run --record``: SIGNOFF FAIL, 25 passed, failed ``electrical`` and
-``goals``. ``runs/signoff.csv`` is its record.
+``goals``. ``runs/signoff.csv`` is its record. With the two rows in
+``signoff/pending``, a second whole run on the same database ended in SIGNOFF
+OPEN, 26 passed (``record`` within 2%), ``electrical`` and ``goals`` open, and
+``signoff run --release`` ended in SIGNOFF FAIL, 26 passed, ``electrical`` and
+``goals`` failed.
 
 =====================================  ==========================  ==========================
 figure                                 release 1.1                 this pass

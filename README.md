@@ -9,87 +9,105 @@ records on an AXI4-Stream port. Weights, thresholds and shifts are written over
 AHB-Lite on their own clock. The block holds about 54,000 standard cells and
 seven SRAMs (five fakeram7_256x256, two fakeram7_256x32).
 
-![pcd_top, final layout of the second closure pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
+![pcd_top, final layout of the release 1.2 pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that adds this section, tagged `v1.1`. Its layout
-comes from one `make signoff` in a clean checkout (run record *Second closure
-pass*), from synthesis to the GDS with the flow of commit 149cb4b, followed by
-the whole `signoff run` with `--record` and the project's own checks. The commits
-after 149cb4b change the open rows, documents and records only. Release 1.0
-(tag `v1.0`, run record *Closure pass*) is replaced by it.
+Release 1.2 is the commit that adds this section, tagged `v1.2`. Its layout
+comes from `make signoff` in a clean clone at 8 threads (run record *Release
+1.2 pass*), from synthesis to the GDS with the RTL of commit 7dfa815 and the
+flow of commit ff757b7, followed by the whole `signoff run` with `--record`
+and the project's own checks. The clone took the ECO scripts of commit ff757b7
+before its ECO stage; no input of an earlier stage changed. The commits after
+ff757b7 change the pending list, documents and records only. Release 1.1 (tag
+`v1.1`, run record *Second closure pass*) is replaced by it.
 
-**The design is not signed off.** Its `make signoff` ended in SIGNOFF OPEN
-with 26 checks passed and one open, `rtl`, on a tool row of
-`signoff/pending`: the check's verdict turns on the scan input of a single
-flop, a pin that its own hold of `scan_en` makes dead (run record *RTL check:
-registers without a partner*, section Scan inputs). All six own checks pass,
-and `scripts/rtl_lockstep.py` stands in for `rtl`. `signoff run --release` on the same
-database ended in SIGNOFF FAIL with 27 checks passed and `rtl` failed, since
-the release bars allow no open row; the release is therefore not signed off,
-for that one reason.
+**The design is not signed off.** Its `make signoff` ended in SIGNOFF FAIL
+with 25 checks passed and two failed: `electrical`, on one pin over the slew
+limit, and `goals`, on an outline 29 um2 under the frozen one. Both now stand
+in `signoff/pending`, which was still empty when that run started. A second whole `signoff run` on the same database, with those rows read, ended in SIGNOFF OPEN with 26 checks passed (`record` now compared and within 2%) and `electrical` and `goals` open.
+`signoff run --release` on the same database ended in SIGNOFF FAIL with 26 checks passed and `electrical` and `goals` failed, since the release bars allow no open row. `rtl` passes
+for the first time, so its tool row is gone. All six own checks pass.
 
 | milestone (statement of work) | reached at | evidence |
 |---|---|---|
-| RTL release: bit-exact against the reference model, workload at the stated rate | 6ec034d (RTL freeze), RTL change 431a899 | bench 12 of 12 runs, workload 86.6 cycles per pixel x lanes against 96 |
-| placed release: floorplan and pins held to the targets | c891c4c, and every pass since | own floorplan check and `signoff --early` on the placed database |
-| signed-off macro | not reached | the `rtl` tool row alone (below) |
+| RTL release: bit-exact against the reference model, workload at the stated rate | 6ec034d (RTL freeze), RTL changes 431a899 and 7dfa815 | bench 12 of 12 runs, workload 86.6 cycles per pixel x lanes against 96 |
+| placed release: floorplan and pins held to the targets | c891c4c and every pass up to release 1.1; this pass misses the outline goal | own floorplan check and `signoff --early` on the placed database |
+| signed-off macro | not reached | `electrical` and `goals` (below) |
 
-Closed in this release against release 1.0: the slew of every pin under
-0.32 ns at SS (slew repaired to 65% of the limit after the chain reorder and
-at global route); clock skew 59.5 ps (68.8); setup at SS +9.2 ps (+5.1) and
-hold at FF +7.5 ps (+4.3). Closed before: setup and hold in both modes at SS,
-TT and FF; clock slew, latency and port skew; IR drop; DRC, LVS and router
-rules; power; bench, coverage and mutants; the locked limits including the
-`hresetn` budget and the outline goal; CI at about 20 minutes.
+Changed in this release against release 1.1:
 
-Open: the `rtl` tool row, and the items under Open items and known weaknesses
-below.
+- The sign-off `rtl` check pairs every register by name and passes.
+  Synthesis keeps the state encoding of `stream_state` and merges no register
+  into a memory's read port (`flow/synth.tcl`), and the level-0 ring base of
+  the input port counts in units of four words, so that synthesis finds no
+  always-zero bits to merge (run record *Release 1.2 pass*, section RTL check).
+- The interface guide states what a register transfer that `hresetn` cuts off
+  does, and the `ahb_reset` run checks it on a counter clear, with the phase
+  of `core_clk` against `hclk` moved before each trial. The fault that passed
+  the run before (the acknowledge toggle not cleared by `hresetn`) now fails it.
+- The LEF abstract obstructs M1 to M7 over the whole outline, open only at the
+  signal pins, and `make views-readback` faults any other opening.
+- The ECO stage repairs hold at FF on the extracted routed database, to 6 ps
+  at every endpoint and 11 ps at the SRAM inputs, by slower threshold
+  voltages of the same footprint, and its setup swaps work to 5 ps at SS.
 
-The RTL was frozen at commit 6ec034d (54,032 cells, 21,201 um2 at synthesis,
-die 387.504 x 129.168 um at 46% starting utilization). One change since, at
-commit 431a899, writes once the registers that synthesis merged, on the report
-of the sign-off RTL comparison (run record *RTL check: registers without a
-partner*); its synthesis has 54,116 cells and 21,191 um2, and the outline is
-unchanged.
+Spread between builds of one commit: two detailed routes of one global-route
+database on this machine at 8 threads gave byte-identical databases, so runs
+of the flow here repeat exactly. A rebuild of tag `v1.1` on another machine at
+8 threads matched the record up to global routing, routed differently, and
+ended 4.2 ps lower in setup at SS (+5.0 against +9.2 ps) and 3.9 ps lower in
+hold at FF (+3.6 against +7.5 ps). The ECO margins are derived from that
+spread (*Pyramid cascade detector: specification*, section Test). This pass
+ends with setup at SS +18.2 ps, above the rebuild's +5.0 ps, and hold at FF
++5.3 ps, under the 6 ps margin, on the `hresetn` port path, which the flow's
+own timing showed above the margin (run record *Release 1.2 pass*, section
+Misses).
+
+The RTL was frozen at commit 6ec034d. Two changes since, at commits 431a899
+and 7dfa815, write once the registers that synthesis merged, on the report of
+the sign-off RTL comparison. The synthesis of this release has 53,972 cells
+and 21,178 um2. The outline of the freeze is 387.504 x 129.168 um; this pass's
+floorplan generator sized it again from the smaller synthesis, to
+387.342 x 129.114 um.
 
 ## Targets and results
 
-Figures from the recorded sign-off run and the own checks of the second
-closure pass (`runs/signoff.csv`), unless a row names another run. Figures marked
+Figures from the recorded sign-off run and the own checks of the release 1.2
+pass (`runs/signoff.csv`), unless a row names another run. Figures marked
 *estimate* rest on the typical-only SRAM Liberty (see below).
 
 | target | limit | result | from |
 |---|---|---|---|
-| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +9.2, +144.3, +206.6 ps | signoff slack |
-| hold, functional mode (SS, TT, FF) | 0 ps | +29.3, +17.3, +7.5 ps; the worst is at row bank 2 `we_in` (estimate) | signoff slack |
-| SRAM paths at SS (estimate) | 0 ps | inputs +207.0 ps, reads +205.5 ps | own STA on the sign-off SS SPEF (run record *Second closure pass*) |
-| shift mode setup (SS) | 0 ps, 5 ns | +2154 ps | signoff slack |
-| shift mode hold (SS, TT, FF) | 0 ps | +29.3, +17.3, +7.5 ps | signoff slack |
-| clock tree | port registers within 5% or 30 ps of the mean | latency 376 ps (SS), skew 59.5 ps (closure pass 68.8, third pass 134); `core_clk` flops alone 61.6 ps (378.5 to 440.1 ps); port skew 36 ps, every port-skew item passes; clock slew 35.7 ps worst at TT (limit 60) | signoff clocks; own clock report on the final database |
-| slew | 0.32 ns | 0.301 ns worst at SS, no pin over | signoff electrical |
+| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +18.2, +156.0, +216.0 ps | signoff slack |
+| hold, functional mode (SS, TT, FF) | 0 ps | +24.2, +11.9, +5.3 ps; the worst is the `hresetn` port path to `u_ahb_sub/hreset_history[0]`, the worst `core_clk` endpoint list bank 1 `wd_in[25]` at +11.5 ps (estimate) | signoff slack |
+| hold margin of the ECO at FF | 6 ps, 11 ps at SRAM inputs | SRAM inputs +11.5 ps; `hresetn` port path +5.3 ps, under it | signoff slack, run record *Release 1.2 pass* |
+| SRAM paths at SS (estimate) | 0 ps | inputs from flops +222.7 ps, reads +213.3 ps | own STA on the sign-off SS SPEF (run record *Release 1.2 pass*) |
+| shift mode setup (SS) | 0 ps, 5 ns | +2152 ps | signoff slack |
+| shift mode hold (SS, TT, FF) | 0 ps | +24.2, +11.9, +5.3 ps | signoff slack |
+| clock tree | port registers within 5% or 30 ps of the mean | latency 377 ps (SS), skew 64.1 ps (release 1.1 59.5); `core_clk` flops alone 66.5 ps (377.5 to 444.0 ps); port skew 39 ps, every port-skew item passes; clock slew 28.6 ps worst (limit 60) | signoff clocks; own clock report on the final database |
+| slew | 0.32 ns | **missed:** 0.397 ns at SS on one pin, `g_lane[3].u_lane/left_word[247]/SI`, the end of scan chain 14's first link; every other pin under the limit | signoff electrical |
 | throughput, cycles per pixel x lanes | at most 96 | 86.6 (5411 cycles per 1000 pixels, 16 lanes) | bench `test=workload` |
 | level-2 windows positive in the workload | at least 40 permille | 49 | bench `test=workload` |
 | level-1 windows passing in the workload | at least 250 permille | 300 | bench `test=workload` |
 | lanes | 16 to 32 | 16 | specification, section Size |
-| standard cells | about 50,000 | 54,109 at synthesis, 50,046 logic cells; 59,144 placed with clock, hold and repair buffers | signoff size and placement |
-| hold buffers | none set | 3,738 in the final database, 2,965 of them driving a scan input (third pass 8,785 and 5,927) | own clock report, run record *Second closure pass* |
-| outline | 3:1, long side east-west, 50,040 to 50,060 um2 | 387.504 x 129.168 um, 50,053 um2, aspect 3.0000 | own floorplan check, signoff goals |
-| starting utilization | 46% | 46.07% | own floorplan check |
-| pin sides and SRAM orientation | as planned | pass: pins, SRAM places and orientations, 16 chains, flops LVT | own floorplan check on the final database |
-| SLVT share of standard cells | at most 25% | 0 cells; LVT 35.9%, RVT 64.1% | own SLVT count on the final database |
+| standard cells | about 50,000 | 53,965 at synthesis, 49,894 logic cells; 59,225 placed with clock, hold and repair buffers | signoff size and placement |
+| hold buffers | none set | 3,868 in the final database, 2,876 of them driving a scan input (release 1.1 3,738 and 2,965) | own clock report |
+| outline | 3:1, long side east-west, 50,040 to 50,060 um2 | **missed:** 387.342 x 129.114 um, 50,011 um2, aspect 3.0000 (frozen outline 387.504 x 129.168 um, 50,053 um2) | signoff goals |
+| starting utilization | 46% | 46.04% | own floorplan check |
+| pin sides and SRAM orientation | as planned | pass: pins, SRAM places and orientations, 16 chains, flops LVT but one slowed to RVT by the hold ECO | own floorplan check on the final database |
+| SLVT share of standard cells | at most 25% | 50 cells, 0.08%; LVT 37.0%, RVT 62.9% | own SLVT count on the final database |
 | gather latency | at most 4 cycles | 4 to 4 over 173 gathers | own gather latency check |
 | control outputs after either reset | never unknown | pass, both orders | own four-state check |
-| scan shift through 16 chains | every chain | pass, 8,241 flops, chains of 89 to 545, none ending on a synchronizer's first stage | own scan shift check on the final netlist |
+| scan shift through 16 chains | every chain | pass, 8,234 flops, chains of 89 to 544, none ending on a synchronizer's first stage | own scan shift check on the final netlist |
 | RTL coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | signoff coverage |
 | mutants | signoff's bars | 29 of 30 caught, 20 of 20 in control logic; one survivor argued equivalent | signoff mutants |
 | power at 1.1 GHz, workload | none set | 78.0 mW, of which 54.8 mW the SRAMs (estimate); leakage 0.94 mW | signoff power |
-| static IR drop | 2.5% per rail | 1.38% worst rail | signoff ir |
-| signal layers | M1 to M7 | M2 to M7 used, 490,186 um, M7 728 um | signoff routing |
+| static IR drop | 2.5% per rail | 1.36% worst rail | signoff ir |
+| signal layers | M1 to M7 | M2 to M7 used, 493,658 um, M7 1,092 um | signoff routing |
 | DRC, LVS | clean | 0 DRC violations; LVS pass (metal traced to cell pins, no device deck for ASAP7) | signoff drc, lvs |
 | router rules | no marker | none | signoff routing |
-| RTL against the final netlist | signoff rtl | open, tool row: 221 of 8,218 registers; `scripts/rtl_lockstep.py` passes in its place | signoff rtl, own lockstep check |
+| RTL against the final netlist | signoff rtl | pass, 6 of 6 items, every register paired; `scripts/rtl_lockstep.py` also passes | signoff rtl, own lockstep check |
 
 The fakeram Liberty views are typical only. Both modes derate the SRAM cell
 delays by 10% in place of the missing corners, which covers the read paths
@@ -113,7 +131,7 @@ input hold at FF and the SRAM share of power are therefore estimates
 | `make test` | the CI steps: `signoff` on lock, design, bench, coverage and mutants and the model, four-state and gather latency checks, in the background; the flow through global placement with its constraint checks; detailed placement; then `signoff --early`, the floorplan check and the SLVT swap side by side |
 | `make` or `make signoff` | the whole flow from a clean checkout to the GDS, then `signoff run signoff/pcd_top.toml --record` and the project's own checks |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF (each written in a session of its own, from the SDC without driving cells), netlist, SPEF, the SDC of each mode and the scan chain order |
-| `make views-readback` | reads the views back: LEF outline, pin edges and layers, supply pins and obstructions against the floorplan, and the Liberty checks and delays of 11 ports against the block's own timing at SS and FF |
+| `make views-readback` | reads the views back: LEF outline, pin edges and layers, supply pins, the M1 to M7 obstruction over the whole outline with openings only at the pins, and the Liberty checks and delays of 11 ports against the block's own timing at SS and FF |
 | `make checks` | the project's own checks on the final layout (below) |
 | `make clock-report-cts`, `make clock-report` | clock arrival by sink group, unit and tree on the built tree and on the final layout, with the hold buffers on scan inputs |
 | `make final-image`, `make place-image` | the layout picture: banks, standard cells by unit group, pins |
@@ -124,8 +142,10 @@ input hold at FF and the SRAM share of power are therefore estimates
 
 Stages up to placement read `flow/config.mk`; the clock tree and later stages
 read `flow/backend.mk` as well, so that changing them reruns only those
-stages. Synthesis runs the stock script through `flow/synth.tcl`, which gives
-every flop the plain name of its register bit before flop mapping. After the
+stages. Synthesis runs the stock script through `flow/synth.tcl`, which keeps
+state machines in their written encoding where the comparison needs it,
+merges no register into a memory's read port, and gives every flop the plain
+name of its register bit before flop mapping. After the
 clock tree, `flow/post_cts.tcl` gives far channel leaves a feed of their own
 where that shortens the tree's tail (`flow/clock_channels.tcl`), hangs each
 SRAM clock pin on the register tree about 40 ps early, moves clock sinks more
@@ -133,10 +153,12 @@ than 30 um from their leaf buffer, and puts every scan chain in order of
 falling clock arrival (`flow/scan_reorder.tcl`), and repairs slew to 65%
 of the limit (`SLEW_MARGIN` in `flow/backend.mk`, also at global route)
 before the timing repair. The `eco`
-stage works on the routed database: it swaps the drivers of nets still over
-288 ps (90% of the 0.32 ns limit) on the extracted wires to a faster threshold
+stage works on the routed database and its extracted wires, and changes no
+wire: it swaps the drivers of nets still over 288 ps (90% of the 0.32 ns
+limit) and the cells of paths under 5 ps of setup to a faster threshold
 voltage of the same footprint (flops, clock gates and clock buffers stay LVT),
-and then places the fillers. Every flow run here used 8 threads
+then the cells of paths under the hold margin at FF, launching flops included,
+to a slower one (`flow/eco_hold.tcl`), and then places the fillers. Every flow run here used 8 threads
 (`PCD_THREADS`, part of each stage's input hash), and placement repeats
 exactly at a fixed thread count. `build/` holds every result and is never
 committed.
@@ -150,11 +172,11 @@ to fail once on a bad input.
 | check | command | bad input |
 |---|---|---|
 | scan shift through all 16 chains of the final netlist at the shift clock (Icarus, cells from the kit's Liberty); no chain may end on a synchronizer's first stage | `python3 scripts/scan_shift.py --netlist build/flow/results/asap7/pcd_top/base/6_final.v` | `--inject cut` (one SI tied low) and `--inject gate` (a clock gate's SE tied low) fail |
-| RTL and final netlist side by side on the same random traffic, every output compared at every edge (Verilator; `--simulator icarus` for four states), in place of the sign-off `rtl` check while that row is open | `python3 scripts/rtl_lockstep.py --netlist build/flow/results/asap7/pcd_top/base/6_final.v` | `--inject` turns one XNOR2 of lane 0 into an XOR2 and fails on `det_tdata` |
+| RTL and final netlist side by side on the same random traffic, every output compared at every edge (Verilator; `--simulator icarus` for four states), beside the sign-off `rtl` check | `python3 scripts/rtl_lockstep.py --netlist build/flow/results/asap7/pcd_top/base/6_final.v` | `--inject` turns one XNOR2 of lane 0 into an XOR2 and fails on `det_tdata` |
 | four-state simulation in Icarus: no control output unknown after either reset, both orders | `python3 scripts/four_state.py` | `--inject` removes the reset of `det_tvalid`'s register (or `CTRL.EN`) and fails |
 | gather latency from bank address register to window register, with the window data compared to the row store | `python3 scripts/gather_latency.py` | `--inject` adds a register stage in the window register and fails at 5 cycles |
 | SLVT share of standard cells | `python3 scripts/count_slvt.py DB` | `--inject` swaps a third of the logic to SLVT in memory and fails at 33% |
-| outline, starting utilization, pin sides, macro places and orientations, chains | `make check-floorplan`, or `scripts/check_floorplan.py` on the final database | `--inject orientation` and `--inject keepout` fail |
+| outline, starting utilization, pin sides, macro places and orientations, chains, flops LVT unless the hold ECO's swap list names them | `make check-floorplan`, or `scripts/check_floorplan.py` on the final database with `--eco-swaps build/flow/eco/eco_swaps.txt` | `--inject orientation` and `--inject keepout` fail; an empty swap list fails on the release pass's RVT flop `l0_push_entry[30]` |
 
 The four-state and gather latency checks also run in CI. Their guides are in
 `tb/four_state/` and `tb/gather/`. The scan shift check's rule that no chain
@@ -180,27 +202,35 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 
 ## Open items and known weaknesses
 
-- The sign-off `rtl` check stays open on its tool row in `signoff/pending`:
-  its verdict turns on a pin that its own hold of `scan_en` makes dead. On
-  the floorplan database with the synthesis buffers removed it passes, and
-  moving the scan input of one flop from its tie cell to an undriven net
-  (both read 0) makes it fail with 221 or 350 registers; with the chains
-  stitched it fails on every later database, while `equiv` proves the final
-  netlist equal to the synthesized one. Four attempts were made (a packed
-  FIFO array; merged registers written once and flops named after their
-  register bits; the database experiments that found this pin). `scripts/rtl_lockstep.py`
-  stands in and passes (run record *RTL check: registers without a partner*,
-  section Scan inputs).
-- Clock skew: 59.5 ps in sign-off, 61.6 ps among `core_clk` flops. The
-  earliest flops are on the gated weight store and window register trees and the latest on
-  ungated leaves in the south of the west channel, far from their H-tree tap.
-  A feed of their own for such leaves (`flow/clock_channels.tcl`) delayed
-  other leaves on this tree and was undone by its own guard. Their branches
-  from the tap are 95 to 114 um long and take 66 ps against a median leaf's
-  35 ps, and a tap twice as strong gains 1.2 ps, so the tail is set by the
-  wires; removing it needs taps in the south half of the channel, which the
-  tree builder does not place, and was not done. Why the skew grew from 79
-  to 134 ps over the earlier passes could not be traced, since their databases are gone.
+- Slew (`electrical`, in `signoff/pending`): one pin over the limit,
+  `g_lane[3].u_lane/left_word[247]/SI`, 0.397 ns at SS. It ends the first
+  link of scan chain 14, from `scan_in[14]` across the die to channel G23,
+  whose last net is 336 um long and read 524 ps already on the global-route
+  estimate. Why the global-route repair left it was not traced, and a routing
+  ECO starts a full detailed route, so it was not repaired (run record
+  *Release 1.2 pass*, section Misses).
+- Outline (`goals`, in `signoff/pending`): `flow/floorplan.py` sizes the die
+  from the synthesized cell area, so the smaller synthesis of this release
+  gave 387.342 x 129.114 um (50,011 um2) instead of the frozen 387.504 x
+  129.168 um. The outline must be held fixed in the generator and the block
+  built again. The own floorplan check takes the outline from the generator's
+  output and so passed it.
+- Hold at FF is +5.3 ps on the `hresetn` port path to
+  `u_ahb_sub/hreset_history[0]`, under the ECO's 6 ps margin, although the
+  flow's own timing had it above the margin. Port budgets count from a
+  register that each timing session picks, and the flow holds both corners in
+  one session; this likely cause was not traced.
+- Routing ECOs: `detailed_route` in a fresh session on the routed database
+  routes every net again, so the ECO stage only swaps threshold voltages.
+  Slew and hold problems that need a buffer must be solved before detailed
+  routing.
+- Clock skew: 64.1 ps in sign-off on the release 1.2 pass, 66.5 ps among
+  `core_clk` flops (release 1.1: 59.5 and 61.6 ps). On this pass the earliest
+  flops are on the gated tree of `g_context[1]`'s activation buffer (377.5 ps)
+  and the latest on an ungated leaf in channel G23 (444.0 ps). On the second
+  closure pass the tail was set by 95 to 114 um branch wires from the H-tree
+  taps at the north end of channel G01, which a tap twice as strong shortened
+  by 1.2 ps only; taps inside the channels were not tried.
 - Hold buffers on scan inputs: they follow the launching flop's load, not
   the chain order. A link from a flop whose QN drives nothing else holds one
   in all 284 cases, from a flop with one other load in 74% of 3,222, and
@@ -213,15 +243,16 @@ The documents are in `doc/`, with guides beside the testbench and the model:
   check passes (35.7 ps worst at TT).
 - At 16 lanes the block carries 18.9 frames/s of 4K, not 30 (specification,
   sections Size and Throughput budget).
-- A fault planted in a scratch copy of the RTL (the core's acknowledge toggle
-  not cleared by `hresetn`) passes the extended `ahb_reset` run (testbench
-  guide, section Mutants). The interface guide does not say whether a
-  transfer that `hresetn` cuts off in its data phase takes effect, and the
-  bench accepts either outcome.
+- `ahb_reset`: the planted acknowledge-toggle fault is caught only by trials
+  with the bus idle after the reset, since a first-cycle transfer hides it; a
+  write cut at edge A+3 always took effect in simulation, while the interface
+  guide allows either outcome there; the phases are swept in steps, not
+  exhaustively (testbench guide, section Mutants).
 - The views: one SPEF serves SS and FF (the kit has one RC rule set), there is
-  no TT Liberty model, the models carry none of the constraints' derates, and
-  the M1 to M7 obstruction stops 2.16 um short of the east edge (integration
-  guide, sections Views and Placing the block).
+  no TT Liberty model, and the models carry none of the constraints' derates.
+  No router has been run against the new LEF abstract, whose pin openings are
+  one minimum spacing wide, and its clearances were not checked against the
+  end-of-line and corner rules (integration guide, section Views).
 - Every SRAM timing and power figure is an estimate on the typical-only
   fakeram views.
 
