@@ -24,7 +24,7 @@ ff757b7 change the pending list, documents and records only. Release 1.1 (tag
 
 **The design is not signed off.** Its `make signoff` ended in SIGNOFF FAIL
 with 25 checks passed and two failed: `electrical`, on one pin over the slew
-limit, and `goals`, on an outline 29 um2 under the frozen one. Both now stand
+limit, and `goals`, on an outline 29 um2 under the goal's minimum (42 um2 under the frozen outline). Both now stand
 in `signoff/pending`, which was still empty when that run started. A second whole `signoff run` on the same database, with those rows read, ended in SIGNOFF OPEN with 26 checks passed (`record` now compared and within 2%) and `electrical` and `goals` open.
 `signoff run --release` on the same database ended in SIGNOFF FAIL with 26 checks passed and `electrical` and `goals` failed, since the release bars allow no open row. `rtl` passes
 for the first time, so its tool row is gone. All six own checks pass.
