@@ -25,6 +25,9 @@ export SKIP_CRIT_VT_SWAP = 1
 # which a 20% margin let through.
 export SLEW_MARGIN = 35
 
+# Repair slew once more after the global-route stage's timing repair (flow/grt_slew.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(PCD_ROOT)/flow/grt_slew.tcl
+
 # Routing
 # Clock wires on M4 to M7: M4 and M6 east-west, M5 and M7 north-south, above the local
 # layers M2 and M3 that the cells' pins crowd. M8 and M9 carry the supply only.

@@ -8,7 +8,10 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 0.46
-ASPECT = 3.0
+# Starting utilization that a synthesis may give in the frozen outline
+UTILIZATION_BAND = 0.02
+FROZEN_DIE = (387.504, 129.168)
+FROZEN_CORE = (383.184, 124.74)
 MARGIN = 2.16
 ROW = 0.27
 SITE = 0.054
@@ -121,20 +124,22 @@ def main():
         fail(f"expected five {SRAM_WIDE} and two {SRAM_LIST}, found {macros}")
     print(f"floorplan: {cells} standard cells ({flops} scan flops), {cell_area:.0f} um2; SRAMs {macro_area:.0f} um2")
 
-    # Size the outline at the starting utilization
-    core_target = (cell_area + macro_area) / args.utilization
-    # (3h - 2m)(h - 2m) = core_target, solved for the die height h
-    b = -(2 * MARGIN * ASPECT + 2 * MARGIN)
-    c = 4 * MARGIN * MARGIN - core_target
-    die_height = snap((-b + math.sqrt(b * b - 4 * ASPECT * c)) / (2 * ASPECT), SITE)
-    die_width = round(die_height * ASPECT, 6)
+    # The outline is frozen: die 387.504 x 129.168 um, core 383.184 x 124.740 um (specification,
+    # section Floorplan). It was sized once at 46% starting utilization from the frozen RTL's
+    # synthesis; a later synthesis only has to fit it, and never resizes it.
+    die_width, die_height = FROZEN_DIE
     core_lx = core_ly = MARGIN
     core_ux = round(core_lx + snap(die_width - 2 * MARGIN, SITE), 6)
     core_uy = round(core_ly + snap(die_height - 2 * MARGIN, ROW), 6)
+    if (round(core_ux - core_lx, 3), round(core_uy - core_ly, 3)) != FROZEN_CORE:
+        fail(f"core {core_ux - core_lx:.3f} x {core_uy - core_ly:.3f} um differs from the frozen {FROZEN_CORE}")
     core_area = (core_ux - core_lx) * (core_uy - core_ly)
     utilization = (cell_area + macro_area) / core_area
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_ux - core_lx:.3f} x {core_uy - core_ly:.3f} um")
     print(f"floorplan: starting utilization {100 * utilization:.2f}% (target {100 * args.utilization:.0f}%)")
+    if abs(utilization - args.utilization) > UTILIZATION_BAND:
+        fail(f"synthesis gives {100 * utilization:.2f}% in the frozen outline, more than "
+             f"{100 * UTILIZATION_BAND:.0f} points from the {100 * args.utilization:.0f}% target")
 
     # Lay the banks out west to east, flush with the south edge of the core
     bank_width, bank_height = sizes[SRAM_WIDE]

@@ -135,7 +135,7 @@ CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT
   $(PCD_ROOT)/flow/clock_channels.tcl $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/flow/clock_sinks.tcl \
   $(PCD_ROOT)/flow/scan_reorder.tcl \
   $(PCD_ROOT)/constraints/pcd_top_func.sdc
-GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk
+GRT_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/grt_slew.tcl
 ROUTE_INPUTS = $(PCD_ROOT)/flow/backend.mk
 ECO_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco.tcl $(PCD_ROOT)/flow/eco_setup.tcl \
   $(PCD_ROOT)/flow/eco_apply.tcl $(PCD_ROOT)/flow/eco_hold.tcl \

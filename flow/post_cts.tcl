@@ -6,6 +6,28 @@ set db [ord::get_db]
 # Read the constraints again with the built tree, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 source $::env(PCD_SDC_FUNC)
+
+# Inputs' hold, read early by the flow alone
+# With both corners loaded, at_mean_arrival takes the register nearest the mean clock arrival at
+# both; sign-off, one corner at a time, takes the one nearest the fast corner's mean. On the release
+# 1.2 pass the two port budgets differed by 6.2 ps at the fast corner: hresetn to
+# u_ahb_sub/hreset_history[0] read +11.5 ps in the flow's ECO and +5.3 ps at sign-off, and its only
+# cell was an RVT port buffer that the ECO could not slow. From here to global route the flow's hold
+# repair counts every input's hold from 10 ps earlier. 4_cts.sdc carries this; the ECO reads the
+# functional constraints again.
+set port_hold_allowance 10
+set_input_delay {*}$core -min -$port_hold_allowance [get_ports {pix_tdata[*] pix_tvalid pix_tlast pix_tuser det_tready}]
+set_input_delay {*}$core -min -$port_hold_allowance $core_scan_inputs
+set_input_delay {*}$bus -min -$port_hold_allowance $bus_inputs
+set_input_delay {*}$bus -min -$port_hold_allowance [get_ports {scan_in[15]}]
+foreach port {hresetn ahb_haddr[0] pix_tvalid det_tready scan_in[0] scan_in[15]} {
+  if {![llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
+    error "post_cts: $port lost its setup budget with the hold allowance"
+  }
+  if {![llength [find_timing_paths -from [get_ports $port] -path_delay min]]} {
+    error "post_cts: $port has no hold budget"
+  }
+}
 estimate_parasitics -placement
 
 # Give the leaf buffers far from their tap, in the channels between banks, a feed of their own

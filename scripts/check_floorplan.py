@@ -10,6 +10,9 @@ from pathlib import Path
 
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = (2.99, 3.01)
+# The frozen outline (specification, section Floorplan), held here apart from the generator
+FROZEN_DIE = (387.504, 129.168)
+FROZEN_CORE = (2.160, 2.160, 385.344, 126.900)
 TOP_LAYER = "M7"
 SITE = 0.054
 PIN_TRACK = 0.048
@@ -110,6 +113,14 @@ def check_outline(block, outline):
         fail(f"die aspect {aspect:.4f} is not 3:1")
     if width <= height:
         fail("the long side does not run east-west")
+    if abs(width - FROZEN_DIE[0]) > 0.0005 or abs(height - FROZEN_DIE[1]) > 0.0005:
+        fail(f"die {width:.3f} x {height:.3f} um ({width * height:.0f} um2) differs from the frozen "
+             f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+    core = block.getCoreArea()
+    found = tuple(round(microns(block, v), 3) for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+    say(f"core {found}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(found, FROZEN_CORE)):
+        fail(f"core {found} differs from the frozen {FROZEN_CORE}")
     planned = outline.get("DIE_AREA", "").split()
     if len(planned) != 4 or abs(float(planned[2]) - width) > 0.01 or abs(float(planned[3]) - height) > 0.01:
         fail(f"die {width:.3f} x {height:.3f} differs from the generated outline {planned}")
