@@ -294,7 +294,10 @@ The RTL was frozen at commit 6ec034d, whose RTL equals that of commit 4f1ffe0.
 Its synthesis (the flow's Yosys step, ``LANES`` = 16, before scan swap) had
 54,032 cells and 21,201 um2 of Liberty area, of which 14,667 um2 are the seven
 SRAMs. At the starting utilization of 46% the die is 387.504 x 129.168 um
-(50,053 um2), 3:1 with the long side east-west, and the outline stays fixed.
+(50,053 um2), 3:1 with the long side east-west, and the outline stays fixed:
+the floorplan generator holds it at these values and stops on a synthesis more
+than 2 points of utilization from 46%, and the own floorplan check compares
+the die and core with them.
 From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and is named as such in its commit.
 
@@ -386,6 +389,18 @@ SRAM inputs take 5 ps more, which is what a 10% larger requirement than the
 50 ps hold of their typical-only view would take (section Floorplan). The
 threshold swaps of the same stage bring setup to 5 ps at the slow corner, the
 spread of setup between the two machines rounded up.
+
+The flow swaps every flop for its scan twin after the floorplan by deleting
+and creating the instance, and the constraints that it writes after that step
+lost the ``-to`` pin of the two exceptions on ``hresetn``'s path into the
+core copy's synchronizer (``set_max_delay 2500`` and the hold false path), so
+that they covered every path from ``hresetn``. Up to release 1.2 the flow
+therefore repaired no hold from ``hresetn``, and sign-off, which reads the
+constraints as written, read +5.3 ps at FF on ``hresetn`` to
+``u_ahb_sub/hreset_history[0]``. From the clock tree on, the flow removes
+every exception from ``hresetn`` before it reads the constraints again
+(``flow/post_cts.tcl``), and stops if ``hresetn`` or another input has no
+setup or hold budget.
 
 Vt plan
 -------

@@ -4,25 +4,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Read the constraints again with the built tree, so that port budgets count from the mean clock arrival
+# The scan swap after the floorplan rebuilds every flop, and the constraints written after it lost the
+# -to pin of the two exceptions on hresetn's path into u_hreset_core_sync/stage1 (set_max_delay 2500 and
+# the hold false path), which then covered every path from hresetn: up to release 1.2 the flow timed no
+# hold from hresetn, and sign-off read +5.3 ps at FF on hresetn to u_ahb_sub/hreset_history[0]. Remove
+# them before the constraints are read again; each stage after this one loads the SDC written here.
+unset_path_exceptions -setup -from [get_ports hresetn]
+unset_path_exceptions -hold -from [get_ports hresetn]
 set ::clock_tree_built 1
 source $::env(PCD_SDC_FUNC)
 
-# Inputs' hold, read early by the flow alone
-# With both corners loaded, at_mean_arrival takes the register nearest the mean clock arrival at
-# both; sign-off, one corner at a time, takes the one nearest the fast corner's mean. On the release
-# 1.2 pass the two port budgets differed by 6.2 ps at the fast corner: hresetn to
-# u_ahb_sub/hreset_history[0] read +11.5 ps in the flow's ECO and +5.3 ps at sign-off, and its only
-# cell was an RVT port buffer that the ECO could not slow. From here to global route the flow's hold
-# repair counts every input's hold from 10 ps earlier. 4_cts.sdc carries this; the ECO reads the
-# functional constraints again.
-set port_hold_allowance 10
-set_input_delay {*}$core -min -$port_hold_allowance [get_ports {pix_tdata[*] pix_tvalid pix_tlast pix_tuser det_tready}]
-set_input_delay {*}$core -min -$port_hold_allowance $core_scan_inputs
-set_input_delay {*}$bus -min -$port_hold_allowance $bus_inputs
-set_input_delay {*}$bus -min -$port_hold_allowance [get_ports {scan_in[15]}]
 foreach port {hresetn ahb_haddr[0] pix_tvalid det_tready scan_in[0] scan_in[15]} {
   if {![llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
-    error "post_cts: $port lost its setup budget with the hold allowance"
+    error "post_cts: $port has no setup budget"
   }
   if {![llength [find_timing_paths -from [get_ports $port] -path_delay min]]} {
     error "post_cts: $port has no hold budget"
