@@ -98,7 +98,22 @@ First round
      - The worst hold slack at the fast corner (+7.5 ps at row bank 2 ``we_in``, an estimate on the typical-only SRAM view) was smaller than the spread between two builds of one commit on two machines (+3.6 ps on the rebuild), and nothing after routing repaired hold.
      - minor
      - The ECO stage repairs hold on the extracted routed database at FF by slower threshold voltages of the same footprint, to 6 ps at every endpoint and 11 ps at the SRAM inputs, and its setup swaps work to 5 ps (*Pyramid cascade detector: specification*, section Test).
-     - Run record *Release 1.2 pass*, section Margins: two detailed routes of one global-route database on this machine at 8 threads gave byte-identical databases; on the second closure pass's routed database the hold swaps took the worst hold with the SRAM allowance from +2.5 to +6.7 ps; on the release pass the ECO made one hold swap (``l0_push_entry[30]`` to RVT), and sign-off read +11.5 ps at the SRAM inputs but +5.3 ps on the ``hresetn`` port path to ``hreset_history[0]``, under the margin, which the flow's timing had not shown under it (cause not traced).
+     - Run record *Release 1.2 pass*, section Margins: two detailed routes of one global-route database on this machine at 8 threads gave byte-identical databases; on the second closure pass's routed database the hold swaps took the worst hold with the SRAM allowance from +2.5 to +6.7 ps; on the release pass the ECO made one hold swap (``l0_push_entry[30]`` to RVT), and sign-off read +11.5 ps at the SRAM inputs but +5.3 ps on the ``hresetn`` port path to ``hreset_history[0]``, under the margin, which the flow did not time at all (R19). Run record *Release 1.2, second pass*: the ECO made one hold swap (``bank_we[3]`` to RVT; hold with the SRAM allowance +0.7 to +6.3 ps), and sign-off read +6.3 ps at FF at every endpoint; the project's own STA on sign-off's FF SPEF read +13.4 ps at the SRAM inputs (row bank 3 ``we_in``) and +29.1 ps on the ``hresetn`` paths.
+   * - R17
+     - The floorplan generator sized the die from the synthesized cell area at 46% starting utilization. A synthesis 13 um2 smaller than the frozen one took one site and one row off the die (387.342 x 129.114 um, 50,011 um2, under the 50,040 um2 goal), and the own floorplan check, which took the outline from the generator's output, passed it.
+     - minor
+     - The generator holds the frozen outline (die 387.504 x 129.168 um, core 383.184 x 124.740 um) and stops on a synthesis more than 2 points of utilization from 46%; the own floorplan check compares die and core with the frozen values held in the check itself.
+     - The own floorplan check fails on the first release 1.2 pass's final database (die and core). Run record *Release 1.2, second pass*: die 387.504 x 129.168 um (50,053 um2); sign-off ``goals`` passes, 9 of 9 items; the generator stopped when asked for 50% starting utilization with that synthesis (46.02%).
+   * - R18
+     - The global-route stage repairs slew before it repairs timing. Its setup rebuffering then left the first link of scan chain 14 as a 336 um net from one BUFx16f (524 ps at SS on the global-route estimate, 397 ps extracted, over the 320 ps limit), and nothing after the stage repairs slew with buffers.
+     - minor
+     - ``flow/grt_slew.tcl`` runs ``repair_design`` once more at the end of the global-route stage and reports the pins over the limit before and after.
+     - Run record *Release 1.2, second pass*: at the end of the global-route stage 1 pin was over the limit; the second repair put 8 buffers on 5 nets and left none; the ECO found no slew violation on the extracted routed database, and sign-off's worst slew at SS is 0.287 ns (``electrical`` 13 of 13 items).
+   * - R19
+     - The scan swap after the floorplan deletes and creates every flop, and the constraints that the flow wrote after it lost the ``-to`` pin of the two exceptions on ``hresetn``'s path into the core copy's synchronizer, so that a hold false path covered every path from ``hresetn``. The flow repaired no hold from ``hresetn``; sign-off, which reads the constraints as written, read +5.3 ps at FF on ``hresetn`` to ``u_ahb_sub/hreset_history[0]`` on the first release 1.2 pass, under the ECO's margin.
+     - minor
+     - ``flow/post_cts.tcl`` removes every exception from ``hresetn`` before it reads the functional constraints again after the tree, and stops the stage when ``hresetn`` or five other inputs have no setup or hold path. Placement still runs with the widened exceptions, which only relax ``hresetn``'s setup there.
+     - The first run of the guard, before the removal, stopped the clock-tree stage ("hresetn has no hold budget"). In a session on that pass's placed database, the SDC written after the removal has both exceptions with their ``-to`` pin and hold paths from the six guarded inputs. Run record *Release 1.2, second pass*: ``hresetn`` paths at FF +29.1 ps (own STA on sign-off's FF SPEF), against +5.3 ps on the first pass.
 
 Second round
 ------------

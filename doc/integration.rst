@@ -12,9 +12,9 @@ synthesis. Its behaviour at the ports and registers is given in *Pyramid
 cascade detector: interface*, and its design in *Pyramid cascade detector:
 specification*.
 
-Every figure measured on the layout is from the release 1.2 pass (run
-record *Release 1.2 pass*) and is kept in the two tables under Results of the
-last pass, which each new pass replaces. The block is not signed off.
+Every figure measured on the layout is from the release 1.2 second pass (run
+record *Release 1.2, second pass*) and is kept in the two tables under Results of the
+last pass, which each new pass replaces. That pass ended in SIGNOFF PASS.
 
 Placing the block
 -----------------
@@ -338,67 +338,66 @@ stand until memories with views at every corner replace the fakeram models.
 Results of the last pass
 ------------------------
 
-The figures below are from the release 1.2 pass (run record *Release 1.2
-pass*) and are replaced by each new pass. "Sign-off" is that pass's ``signoff run`` with
+The figures below are from the release 1.2 second pass (run record *Release
+1.2, second pass*) and are replaced by each new pass. "Sign-off" is that pass's ``signoff run`` with
 ``--record``, whose figures the project keeps in ``runs/signoff.csv``, and
 "own checks" are the project's checks on the same final database. The pass
-ended in SIGNOFF FAIL, on one pin over the slew limit and an outline under
-the frozen one, so the block is not signed off (see the README).
+ended in SIGNOFF PASS with 27 checks passed.
 
 .. list-table:: Timing and clocks
    :header-rows: 1
    :widths: 30 36 14 20
 
    * - figure
-     - release 1.2 pass
+     - release 1.2 second pass
      - limit
      - from
    * - setup slack, functional mode, SS / TT / FF
-     - +18.2 / +156.0 / +216.0 ps
+     - +9.7 / +152.6 / +212.6 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, functional mode, SS / TT / FF
-     - +24.2 / +11.9 / +5.3 ps
+     - +24.2 / +14.8 / +6.3 ps
      - 0 ps
      - sign-off, slack
    * - setup slack, shift mode, SS
-     - +2152 ps
+     - +2137 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, shift mode, SS / TT / FF
-     - +24.2 / +11.9 / +5.3 ps
+     - +24.2 / +14.8 / +6.3 ps
      - 0 ps
      - sign-off, slack
    * - SRAM input and read paths at SS (estimate)
-     - +222.7 ps into the SRAMs from flops, +213.3 ps from their outputs
+     - +207.4 ps into the SRAMs from flops, +212.8 ps from their outputs
      - 0 ps
      - own STA on the sign-off SS SPEF, functional mode
    * - SRAM input hold at FF (estimate)
-     - +11.5 ps worst, list bank 1 ``wd_in[25]``; the block's worst hold, +5.3 ps, is the ``hresetn`` port path
+     - +13.4 ps worst, row bank 3 ``we_in``; the block's worst hold, +6.3 ps, is a scan link
      - 0 ps
      - sign-off, functional mode at FF
    * - ``core_clk`` mean clock arrival (latency), SS / TT / FF
-     - 377 / 280 / 225 ps
+     - 375 / 278 / 224 ps
      -
      - sign-off, clocks
    * - ``hclk`` mean clock arrival (latency), SS / TT / FF
-     - 136 / 96 / 75 ps
+     - 120 / 85 / 66 ps
      -
      - sign-off, clocks
    * - clock skew
-     - 64.1 ps; ``core_clk`` flops alone 66.5 ps at the latest corner
+     - 68.3 ps; ``core_clk`` flops alone 72.8 ps (367.2 to 440.1 ps, own clock report)
      -
      - sign-off, clocks; own clock report
    * - port skew
-     - 39 ps worst; every port-skew item of both modes passes
+     - 38 ps worst; every port-skew item of both modes passes
      - 5% of the period or 30 ps of the mean
      - sign-off, clocks
    * - clock slew, worst at TT
-     - 28.6 ps
+     - 21.5 ps
      - 60 ps
      - sign-off, clocks
    * - data slew, worst at SS
-     - 0.397 ns on one pin, ``g_lane[3].u_lane/left_word[247]/SI``, over the limit; every other pin under it
+     - 0.287 ns, ``g_lane[1].u_lane/shifted_pixels[4]/D``
      - 0.32 ns
      - sign-off, electrical
 
@@ -407,7 +406,7 @@ the frozen one, so the block is not signed off (see the README).
    :widths: 30 36 14 20
 
    * - figure
-     - release 1.2 pass
+     - release 1.2 second pass
      - limit
      - from
    * - power at 1.1 GHz, workload, typical corner
@@ -423,23 +422,23 @@ the frozen one, so the block is not signed off (see the README).
      - none
      - sign-off, power
    * - static drop, block alone, worst rail
-     - 1.36%
+     - 1.39%
      - 2.5% with yours
      - sign-off, ir
    * - static drop left for the SoC, each rail
-     - 1.14% (2.5% less the block's)
+     - 1.11% (2.5% less the block's)
      -
      - derived
    * - standard cells, placed
-     - 59,225
+     - 58,991
      -
      - sign-off, size
    * - LVT, RVT and SLVT cells
-     - 21,937 (37.0%), 37,238 (62.9%), 50 (0.08%)
+     - 21,904 (37.1%), 37,058 (62.8%), 29 (0.05%)
      - SLVT 25%
      - own checks, SLVT count
    * - signal layers used
-     - M2 to M7, 493,658 um
+     - M2 to M7, 490,619 um
      - M1 to M7
      - sign-off, routing
    * - DRC, LVS, router markers
@@ -455,10 +454,10 @@ the frozen one, so the block is not signed off (see the README).
      -
      - ``make views``
    * - views
-     - nine files, PASS in 401 s; read back with no structural fault in 201 s
+     - nine files, PASS in 341 s; read back with no structural fault in 179 s, every port of the Liberty models within 10.6 ps at SS and 4.8 ps at FF of the block without derates
      -
-     - ``make views`` on the release 1.2 pass's final database
+     - ``make views`` on the release 1.2 second pass's final database
    * - verdict
-     - SIGNOFF FAIL, 25 checks passed, ``electrical`` and ``goals`` failed; ``rtl`` passes
+     - SIGNOFF PASS, 27 checks passed; ``signoff run --release``: SIGNOFF PASS, 28 checks passed
      - SIGNOFF PASS
      - sign-off

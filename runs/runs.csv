@@ -32,3 +32,6 @@ release-1.2-pass,pcd_top RTL of commit 7dfa815,eco on the routed database (flow 
 release-1.2-pass,pcd_top RTL of commit 7dfa815,sign-off (func SS setup; func FF hold),0.0182,0.0,0.0053,0,0 DRC; 0 router markers,7974
 route-repeat,pcd_top RTL of commit 431a899 (second closure pass's global-route database),detailed route again at 8 threads: byte-identical database,not read,not read,not read,0,0 router markers,
 hold-eco-routing-trial,pcd_top RTL of commit 431a899 (second closure pass's routed database),one hold buffer and a detailed route of its nets: full route started and stopped,not read,not read,not read,not run,not run,
+release-1.2-second-pass-first-start,pcd_top RTL of commit 7dfa815 (flow of commit 6fcfd14),clock tree: stopped by the input guard (hresetn has no hold path; exceptions widened since the scan swap),not read,not read,not read,not run,not run,
+release-1.2-second-pass,pcd_top RTL of commit 7dfa815 (flow of commit 42fe462),global route,-0.0258,-0.0311,not read,0,not run,
+release-1.2-second-pass,pcd_top RTL of commit 7dfa815 (flow of commit 42fe462),sign-off (func SS setup; func FF hold),0.0097,0.0,0.0063,0,0 DRC; 0 router markers,7946

@@ -9,31 +9,33 @@ records on an AXI4-Stream port. Weights, thresholds and shifts are written over
 AHB-Lite on their own clock. The block holds about 54,000 standard cells and
 seven SRAMs (five fakeram7_256x256, two fakeram7_256x32).
 
-![pcd_top, final layout of the release 1.2 pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
+![pcd_top, final layout of the release 1.2 second pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section, tagged `v1.2`. Its layout
+Release 1.2 is the commit that adds this section, tagged `v1.2.1`. Its layout
 comes from `make signoff` in a clean clone at 8 threads (run record *Release
-1.2 pass*), from synthesis to the GDS with the RTL of commit 7dfa815 and the
-flow of commit ff757b7, followed by the whole `signoff run` with `--record`
-and the project's own checks. The clone took the ECO scripts of commit ff757b7
-before its ECO stage; no input of an earlier stage changed. The commits after
-ff757b7 change the pending list, documents and records only. Release 1.1 (tag
-`v1.1`, run record *Second closure pass*) is replaced by it.
+1.2, second pass*), from synthesis to the GDS with the RTL of commit 7dfa815
+and the flow of commit 42fe462, followed by the whole `signoff run` with
+`--record` and the project's own checks. The commits after 42fe462 change
+documents and records only. Tag `v1.2` marks the first pass of this release
+(run record *Release 1.2 pass*), which ended in SIGNOFF FAIL on one pin over
+the slew limit and an outline under the frozen one; release 1.1 (tag `v1.1`)
+is replaced by this one.
 
-**The design is not signed off.** Its `make signoff` ended in SIGNOFF FAIL
-with 25 checks passed and two failed: `electrical`, on one pin over the slew
-limit, and `goals`, on an outline 29 um2 under the goal's minimum (42 um2 under the frozen outline). Both now stand
-in `signoff/pending`, which was still empty when that run started. A second whole `signoff run` on the same database, with those rows read, ended in SIGNOFF OPEN with 26 checks passed (`record` now compared and within 2%) and `electrical` and `goals` open.
-`signoff run --release` on the same database ended in SIGNOFF FAIL with 26 checks passed and `electrical` and `goals` failed, since the release bars allow no open row. `rtl` passes
-for the first time, so its tool row is gone. All six own checks pass.
+**Sign-off verdicts of this release's database:** `make signoff` ended in
+SIGNOFF PASS with 27 checks passed (lock, frozen, antenna, rebuilt, levels,
+faults and record not applicable; the clone had no lock beside it), and `signoff run --release` on the same
+database ended in SIGNOFF PASS with 28 checks passed (`record` within its bars, 21 of 21 items). `signoff lock` in the checkout: LOCK PASS.
+`signoff/pending` is empty. All six own checks pass. `make views` wrote the
+nine hand-off views (PASS, 341 s) and `make views-readback` read them back
+with no structural fault (179 s).
 
 | milestone (statement of work) | reached at | evidence |
 |---|---|---|
-| RTL release: bit-exact against the reference model, workload at the stated rate | 6ec034d (RTL freeze), RTL changes 431a899 and 7dfa815 | bench 12 of 12 runs, workload 86.6 cycles per pixel x lanes against 96 |
-| placed release: floorplan and pins held to the targets | c891c4c and every pass up to release 1.1; this pass misses the outline goal | own floorplan check and `signoff --early` on the placed database |
-| signed-off macro | not reached | `electrical` and `goals` (below) |
+| RTL release: bit-exact against the reference model, workload at the stated rate | 6ec034d (RTL freeze), RTL changes 431a899 and 7dfa815 | bench 16 of 16 items, workload 86.6 cycles per pixel x lanes against 96 |
+| placed release: floorplan and pins held to the targets | c891c4c and every pass since, except the first pass of release 1.2 (outline) | own floorplan check and `signoff --early` on the placed database |
+| signed-off macro | this release | SIGNOFF PASS, run record *Release 1.2, second pass* |
 
 Changed in this release against release 1.1:
 
@@ -51,6 +53,17 @@ Changed in this release against release 1.1:
 - The ECO stage repairs hold at FF on the extracted routed database, to 6 ps
   at every endpoint and 11 ps at the SRAM inputs, by slower threshold
   voltages of the same footprint, and its setup swaps work to 5 ps at SS.
+- The floorplan generator holds the frozen outline, and the own floorplan
+  check compares die and core with it (the first pass lost 42 um2 when the
+  generator sized the die from a smaller synthesis).
+- The global-route stage repairs slew once more after its timing repair
+  (`flow/grt_slew.tcl`), which on the first pass had left a 336 um scan link
+  over the limit; on this pass it took the one pin left over the limit.
+- The flow times hold from `hresetn`. The scan swap's rebuilt flops had cost
+  two exceptions their `-to` pin, so a hold false path covered every path from
+  `hresetn` in every stage's SDC; `flow/post_cts.tcl` removes them before it
+  reads the functional SDC again and stops if an input has no setup or hold
+  path.
 
 Spread between builds of one commit: two detailed routes of one global-route
 database on this machine at 8 threads gave byte-identical databases, so runs
@@ -59,52 +72,51 @@ of the flow here repeat exactly. A rebuild of tag `v1.1` on another machine at
 ended 4.2 ps lower in setup at SS (+5.0 against +9.2 ps) and 3.9 ps lower in
 hold at FF (+3.6 against +7.5 ps). The ECO margins are derived from that
 spread (*Pyramid cascade detector: specification*, section Test). This pass
-ends with setup at SS +18.2 ps, above the rebuild's +5.0 ps, and hold at FF
-+5.3 ps, under the 6 ps margin, on the `hresetn` port path, which the flow's
-own timing showed above the margin (run record *Release 1.2 pass*, section
-Misses).
+ends with setup at SS +9.7 ps, above the rebuild's +5.0 ps, and hold at FF
++6.3 ps at every endpoint (margin 6 ps) and +13.4 ps at the SRAM inputs
+(margin 11 ps). A rebuild elsewhere may still land up to the measured spread
+lower; the release itself has not been rebuilt on another machine.
 
 The RTL was frozen at commit 6ec034d. Two changes since, at commits 431a899
 and 7dfa815, write once the registers that synthesis merged, on the report of
-the sign-off RTL comparison. The synthesis of this release has 53,972 cells
-and 21,178 um2. The outline of the freeze is 387.504 x 129.168 um; this pass's
-floorplan generator sized it again from the smaller synthesis, to
-387.342 x 129.114 um.
+the sign-off RTL comparison. The synthesis of this release has 53,965
+standard cells and 7 SRAMs. The outline is the frozen one, 387.504 x
+129.168 um.
 
 ## Targets and results
 
 Figures from the recorded sign-off run and the own checks of the release 1.2
-pass (`runs/signoff.csv`), unless a row names another run. Figures marked
-*estimate* rest on the typical-only SRAM Liberty (see below).
+second pass (`runs/signoff.csv`), unless a row names another run. Figures
+marked *estimate* rest on the typical-only SRAM Liberty (see below).
 
 | target | limit | result | from |
 |---|---|---|---|
-| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +18.2, +156.0, +216.0 ps | signoff slack |
-| hold, functional mode (SS, TT, FF) | 0 ps | +24.2, +11.9, +5.3 ps; the worst is the `hresetn` port path to `u_ahb_sub/hreset_history[0]`, the worst `core_clk` endpoint list bank 1 `wd_in[25]` at +11.5 ps (estimate) | signoff slack |
-| hold margin of the ECO at FF | 6 ps, 11 ps at SRAM inputs | SRAM inputs +11.5 ps; `hresetn` port path +5.3 ps, under it | signoff slack, run record *Release 1.2 pass* |
-| SRAM paths at SS (estimate) | 0 ps | inputs from flops +222.7 ps, reads +213.3 ps | own STA on the sign-off SS SPEF (run record *Release 1.2 pass*) |
-| shift mode setup (SS) | 0 ps, 5 ns | +2152 ps | signoff slack |
-| shift mode hold (SS, TT, FF) | 0 ps | +24.2, +11.9, +5.3 ps | signoff slack |
-| clock tree | port registers within 5% or 30 ps of the mean | latency 377 ps (SS), skew 64.1 ps (release 1.1 59.5); `core_clk` flops alone 66.5 ps (377.5 to 444.0 ps); port skew 39 ps, every port-skew item passes; clock slew 28.6 ps worst (limit 60) | signoff clocks; own clock report on the final database |
-| slew | 0.32 ns | **missed:** 0.397 ns at SS on one pin, `g_lane[3].u_lane/left_word[247]/SI`, the end of scan chain 14's first link; every other pin under the limit | signoff electrical |
+| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +9.7, +152.6, +212.6 ps | signoff slack |
+| hold, functional mode (SS, TT, FF) | 0 ps | +24.2, +14.8, +6.3 ps; the worst is a scan link, `u_input_port/beat_row[10]` to `g_context[1].u_activation_buffer/hidden_first[84]/SI` | signoff slack |
+| hold margin of the ECO at FF | 6 ps, 11 ps at SRAM inputs | every endpoint +6.3 ps; SRAM inputs +13.4 ps, row bank 3 `we_in` (estimate); `hresetn` paths +29.1 ps (first pass +5.3 ps) | signoff slack; own STA on the sign-off FF SPEF (run record *Release 1.2, second pass*) |
+| SRAM paths at SS (estimate) | 0 ps | inputs from flops +207.4 ps, reads +212.8 ps | own STA on the sign-off SS SPEF |
+| shift mode setup (SS) | 0 ps, 5 ns | +2137 ps | signoff slack |
+| shift mode hold (SS, TT, FF) | 0 ps | +24.2, +14.8, +6.3 ps | signoff slack |
+| clock tree | port registers within 5% or 30 ps of the mean | latency 375 ps (SS), skew 68.3 ps (first pass 64.1); `core_clk` flops alone 72.8 ps (367.2 to 440.1 ps); port skew 38 ps, every port-skew item passes; clock slew 21.5 ps worst (limit 60) | signoff clocks; own clock report on the final database |
+| slew | 0.32 ns | 0.287 ns worst at SS, `g_lane[1].u_lane/shifted_pixels[4]/D` | signoff electrical |
 | throughput, cycles per pixel x lanes | at most 96 | 86.6 (5411 cycles per 1000 pixels, 16 lanes) | bench `test=workload` |
 | level-2 windows positive in the workload | at least 40 permille | 49 | bench `test=workload` |
 | level-1 windows passing in the workload | at least 250 permille | 300 | bench `test=workload` |
 | lanes | 16 to 32 | 16 | specification, section Size |
-| standard cells | about 50,000 | 53,965 at synthesis, 49,894 logic cells; 59,225 placed with clock, hold and repair buffers | signoff size and placement |
-| hold buffers | none set | 3,868 in the final database, 2,876 of them driving a scan input (release 1.1 3,738 and 2,965) | own clock report |
-| outline | 3:1, long side east-west, 50,040 to 50,060 um2 | **missed:** 387.342 x 129.114 um, 50,011 um2, aspect 3.0000 (frozen outline 387.504 x 129.168 um, 50,053 um2) | signoff goals |
-| starting utilization | 46% | 46.04% | own floorplan check |
-| pin sides and SRAM orientation | as planned | pass: pins, SRAM places and orientations, 16 chains, flops LVT but one slowed to RVT by the hold ECO | own floorplan check on the final database |
-| SLVT share of standard cells | at most 25% | 50 cells, 0.08%; LVT 37.0%, RVT 62.9% | own SLVT count on the final database |
+| standard cells | about 50,000 | 53,965 at synthesis, 49,894 logic cells; 58,991 placed with clock, hold and repair buffers | signoff size and placement |
+| hold buffers | none set | 3,655 in the final database, 2,889 of them driving a scan input (first pass of release 1.2: 3,868 and 2,876) | own clock report |
+| outline | 3:1, long side east-west, 50,040 to 50,060 um2 | 387.504 x 129.168 um, 50,053 um2, aspect 3.0000 | signoff goals |
+| starting utilization | 46% | 46.02% | own floorplan check |
+| pin sides and SRAM orientation | as planned | pass: pins, SRAM places and orientations, 16 chains, flops LVT but one slowed to RVT by the hold ECO (`bank_we[3]`) | own floorplan check on the final database |
+| SLVT share of standard cells | at most 25% | 29 cells, 0.05%; LVT 37.1%, RVT 62.8% | own SLVT count on the final database |
 | gather latency | at most 4 cycles | 4 to 4 over 173 gathers | own gather latency check |
 | control outputs after either reset | never unknown | pass, both orders | own four-state check |
 | scan shift through 16 chains | every chain | pass, 8,234 flops, chains of 89 to 544, none ending on a synchronizer's first stage | own scan shift check on the final netlist |
 | RTL coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | signoff coverage |
 | mutants | signoff's bars | 29 of 30 caught, 20 of 20 in control logic; one survivor argued equivalent | signoff mutants |
 | power at 1.1 GHz, workload | none set | 78.0 mW, of which 54.8 mW the SRAMs (estimate); leakage 0.94 mW | signoff power |
-| static IR drop | 2.5% per rail | 1.36% worst rail | signoff ir |
-| signal layers | M1 to M7 | M2 to M7 used, 493,658 um, M7 1,092 um | signoff routing |
+| static IR drop | 2.5% per rail | 1.39% worst rail | signoff ir |
+| signal layers | M1 to M7 | M2 to M7 used, 490,619 um, M7 928 um | signoff routing |
 | DRC, LVS | clean | 0 DRC violations; LVS pass (metal traced to cell pins, no device deck for ASAP7) | signoff drc, lvs |
 | router rules | no marker | none | signoff routing |
 | RTL against the final netlist | signoff rtl | pass, 6 of 6 items, every register paired; `scripts/rtl_lockstep.py` also passes | signoff rtl, own lockstep check |
@@ -152,7 +164,12 @@ SRAM clock pin on the register tree about 40 ps early, moves clock sinks more
 than 30 um from their leaf buffer, and puts every scan chain in order of
 falling clock arrival (`flow/scan_reorder.tcl`), and repairs slew to 65%
 of the limit (`SLEW_MARGIN` in `flow/backend.mk`, also at global route)
-before the timing repair. The `eco`
+before the timing repair. It also removes the exceptions from `hresetn` that
+the scan swap's rebuilt flops widened in the constraints written since the
+floorplan, and reads the functional constraints again. At global route,
+`flow/grt_slew.tcl` repairs slew once more after the stage's timing repair,
+whose rebuffering can leave a long net behind. The floorplan generator holds
+the frozen outline and only checks that the synthesis fits it. The `eco`
 stage works on the routed database and its extracted wires, and changes no
 wire: it swaps the drivers of nets still over 288 ps (90% of the 0.32 ns
 limit) and the cells of paths under 5 ps of setup to a faster threshold
@@ -176,7 +193,7 @@ to fail once on a bad input.
 | four-state simulation in Icarus: no control output unknown after either reset, both orders | `python3 scripts/four_state.py` | `--inject` removes the reset of `det_tvalid`'s register (or `CTRL.EN`) and fails |
 | gather latency from bank address register to window register, with the window data compared to the row store | `python3 scripts/gather_latency.py` | `--inject` adds a register stage in the window register and fails at 5 cycles |
 | SLVT share of standard cells | `python3 scripts/count_slvt.py DB` | `--inject` swaps a third of the logic to SLVT in memory and fails at 33% |
-| outline, starting utilization, pin sides, macro places and orientations, chains, flops LVT unless the hold ECO's swap list names them | `make check-floorplan`, or `scripts/check_floorplan.py` on the final database with `--eco-swaps build/flow/eco/eco_swaps.txt` | `--inject orientation` and `--inject keepout` fail; an empty swap list fails on the release pass's RVT flop `l0_push_entry[30]` |
+| outline, starting utilization, pin sides, macro places and orientations, chains, flops LVT unless the hold ECO's swap list names them | `make check-floorplan`, or `scripts/check_floorplan.py` on the final database with `--eco-swaps build/flow/eco/eco_swaps.txt` | `--inject orientation` and `--inject keepout` fail; an empty swap list fails on the first release 1.2 pass's RVT flop `l0_push_entry[30]`; that pass's final database fails on its die (387.342 x 129.114 um) and core against the frozen outline held in the check |
 
 The four-state and gather latency checks also run in CI. Their guides are in
 `tb/four_state/` and `tb/gather/`. The scan shift check's rule that no chain
@@ -202,32 +219,28 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 
 ## Open items and known weaknesses
 
-- Slew (`electrical`, in `signoff/pending`): one pin over the limit,
-  `g_lane[3].u_lane/left_word[247]/SI`, 0.397 ns at SS. It ends the first
-  link of scan chain 14, from `scan_in[14]` across the die to channel G23,
-  whose last net is 336 um long and read 524 ps already on the global-route
-  estimate. Why the global-route repair left it was not traced, and a routing
-  ECO starts a full detailed route, so it was not repaired (run record
-  *Release 1.2 pass*, section Misses).
-- Outline (`goals`, in `signoff/pending`): `flow/floorplan.py` sizes the die
-  from the synthesized cell area, so the smaller synthesis of this release
-  gave 387.342 x 129.114 um (50,011 um2) instead of the frozen 387.504 x
-  129.168 um. The outline must be held fixed in the generator and the block
-  built again. The own floorplan check takes the outline from the generator's
-  output and so passed it.
-- Hold at FF is +5.3 ps on the `hresetn` port path to
-  `u_ahb_sub/hreset_history[0]`, under the ECO's 6 ps margin, although the
-  flow's own timing had it above the margin. Port budgets count from a
-  register that each timing session picks, and the flow holds both corners in
-  one session; this likely cause was not traced.
+- Margins: hold at FF ends at +6.3 ps, at the ECO's 6 ps margin, and setup
+  at SS at +9.7 ps. The spread measured between two machines (3.9 ps hold,
+  4.2 ps setup) is inside both, but this release has not been rebuilt on
+  another machine.
+- Scan chain 14's first link runs from its port on the west edge to its
+  first flop at x = 344 um. It was the first pass's slew miss and this pass's
+  worst setup endpoint at global route (-25.8 ps, closed by the ECO's Vt
+  swaps); a chain reorder that starts each chain near its port was not tried.
+- Placement runs with the widened `hresetn` exceptions (hold false path and
+  `set_max_delay 2500` from `hresetn` to every endpoint), since the scan swap
+  after the floorplan loses their `-to` pin; the flow restores them after the
+  clock tree. The swap itself was not changed.
 - Routing ECOs: `detailed_route` in a fresh session on the routed database
   routes every net again, so the ECO stage only swaps threshold voltages.
   Slew and hold problems that need a buffer must be solved before detailed
   routing.
-- Clock skew: 64.1 ps in sign-off on the release 1.2 pass, 66.5 ps among
-  `core_clk` flops (release 1.1: 59.5 and 61.6 ps). On this pass the earliest
-  flops are on the gated tree of `g_context[1]`'s activation buffer (377.5 ps)
-  and the latest on an ungated leaf in channel G23 (444.0 ps). On the second
+- Clock skew: 68.3 ps in sign-off on the release 1.2 second pass, 72.8 ps
+  among `core_clk` flops in the own clock report (first pass of release 1.2:
+  64.1 and 66.5 ps; release 1.1: 59.5 and 61.6 ps). On this pass the earliest
+  flops are `u_reg_core` registers on `clkbuf_leaf_61_core_clk_regs`
+  (367.2 ps) and the latest a gather flop of lane 3 on
+  `clkbuf_leaf_300_core_clk_regs` (440.1 ps). On the second
   closure pass the tail was set by 95 to 114 um branch wires from the H-tree
   taps at the north end of channel G01, which a tap twice as strong shortened
   by 1.2 ps only; taps inside the channels were not tried.
@@ -238,9 +251,9 @@ The documents are in `doc/`, with guides beside the testbench and the model:
   under 2 ps of clock arrival at FF in 1,007 of 1,303 cases (run record
   *Second closure pass*). Fewer would need a smaller hold margin or slower
   scan links, and neither was tried.
-- One clock sink, `g_lane[1].u_lane/left_word[234]`, stayed 90 um from its
-  leaf buffer because no leaf lay within 30 um and 20 ps; the clock slew
-  check passes (35.7 ps worst at TT).
+- One clock sink, `u_row_store/bank_ce[1]`, stays 42 um from its leaf buffer
+  on this release because no leaf lay within 30 um and 20 ps; the clock slew
+  check passes (21.5 ps worst).
 - At 16 lanes the block carries 18.9 frames/s of 4K, not 30 (specification,
   sections Size and Throughput budget).
 - `ahb_reset`: the planted acknowledge-toggle fault is caught only by trials
