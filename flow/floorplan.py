@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""pcd_top floorplan generator"""
+"""Floorplan generator"""
 
 import argparse
 import math
@@ -10,8 +10,11 @@ from pathlib import Path
 UTILIZATION = 0.46
 # Starting utilization that a synthesis may give in the frozen outline
 UTILIZATION_BAND = 0.02
-FROZEN_DIE = (387.504, 129.168)
-FROZEN_CORE = (383.184, 124.74)
+ASPECT = 3.0
+# Frozen outlines by level: die and core, width by height in um
+FROZEN = {
+    "pcd_top": ((387.504, 129.168), (383.184, 124.74)),
+}
 MARGIN = 2.16
 ROW = 0.27
 SITE = 0.054
@@ -84,7 +87,8 @@ def snap(value, grid, round_up=False):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Size the outline and place the SRAMs of pcd_top")
+    parser = argparse.ArgumentParser(description="Size the outline and place the SRAMs of a pcd_top level")
+    parser.add_argument("--level", default="pcd_top", choices=["pcd_top", "pcd_top_x32"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
@@ -124,15 +128,26 @@ def main():
         fail(f"expected five {SRAM_WIDE} and two {SRAM_LIST}, found {macros}")
     print(f"floorplan: {cells} standard cells ({flops} scan flops), {cell_area:.0f} um2; SRAMs {macro_area:.0f} um2")
 
-    # The outline is frozen: die 387.504 x 129.168 um, core 383.184 x 124.740 um (specification,
-    # section Floorplan). It was sized once at 46% starting utilization from the frozen RTL's
-    # synthesis; a later synthesis only has to fit it, and never resizes it.
-    die_width, die_height = FROZEN_DIE
+    # A frozen outline was sized once at 46% starting utilization from the frozen RTL's synthesis
+    # (specification, section Floorplan); a later synthesis only has to fit it, and never resizes it.
+    # A level not yet frozen is sized here from its synthesis, 3:1.
+    if args.level in FROZEN:
+        (die_width, die_height), frozen_core = FROZEN[args.level]
+        print(f"floorplan: {args.level} outline frozen")
+    else:
+        core_target = (cell_area + macro_area) / args.utilization
+        # (3h - 2m)(h - 2m) = core_target, solved for the die height h
+        b = -(2 * MARGIN * ASPECT + 2 * MARGIN)
+        c = 4 * MARGIN * MARGIN - core_target
+        die_height = snap((-b + math.sqrt(b * b - 4 * ASPECT * c)) / (2 * ASPECT), SITE)
+        die_width = round(die_height * ASPECT, 6)
+        frozen_core = None
+        print(f"floorplan: {args.level} outline sized from its synthesis")
     core_lx = core_ly = MARGIN
     core_ux = round(core_lx + snap(die_width - 2 * MARGIN, SITE), 6)
     core_uy = round(core_ly + snap(die_height - 2 * MARGIN, ROW), 6)
-    if (round(core_ux - core_lx, 3), round(core_uy - core_ly, 3)) != FROZEN_CORE:
-        fail(f"core {core_ux - core_lx:.3f} x {core_uy - core_ly:.3f} um differs from the frozen {FROZEN_CORE}")
+    if frozen_core and (round(core_ux - core_lx, 3), round(core_uy - core_ly, 3)) != frozen_core:
+        fail(f"core {core_ux - core_lx:.3f} x {core_uy - core_ly:.3f} um differs from the frozen {frozen_core}")
     core_area = (core_ux - core_lx) * (core_uy - core_ly)
     utilization = (cell_area + macro_area) / core_area
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_ux - core_lx:.3f} x {core_uy - core_ly:.3f} um")
@@ -180,7 +195,7 @@ def main():
         f"export CORE_AREA = {core_lx:.3f} {core_ly:.3f} {core_ux:.3f} {core_uy:.3f}\n"
         f"export PCD_TARGET_UTILIZATION = {args.utilization}\n")
     lines = [
-        "# pcd_top SRAM placement",
+        f"# {args.level} SRAM placement",
         "",
         "# Find a macro by its master and the last part of its hierarchical name",
         "proc pcd_macro {master pattern} {",

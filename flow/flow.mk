@@ -1,15 +1,27 @@
-# pcd_top physical flow targets
+# Physical flow targets
 
 FLOW_HOME ?= /opt/orfs/flow
 PCD_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Level: pcd_top (16 lanes) or pcd_top_x32 (32 lanes), each with a build folder of its own
+PCD_LEVEL ?= pcd_top
+ifeq ($(PCD_LEVEL),pcd_top)
 PCD_BUILD ?= $(PCD_ROOT)/build/flow
 PCD_RTL ?= $(sort $(wildcard $(PCD_ROOT)/rtl/*.sv))
+PCD_CHECKS ?= $(PCD_ROOT)/build/checks
+else ifeq ($(PCD_LEVEL),pcd_top_x32)
+PCD_BUILD ?= $(PCD_ROOT)/build/$(PCD_LEVEL)/flow
+PCD_RTL ?= $(sort $(filter-out %/pcd_top.sv,$(wildcard $(PCD_ROOT)/rtl/*.sv)) $(PCD_ROOT)/rtl/x32/pcd_top_x32.sv)
+PCD_CHECKS ?= $(PCD_ROOT)/build/$(PCD_LEVEL)/checks
+else
+$(error PCD_LEVEL must be pcd_top or pcd_top_x32, not $(PCD_LEVEL))
+endif
 PCD_THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-ORFS_RESULTS = $(PCD_BUILD)/results/asap7/pcd_top/base
-ORFS_REPORTS = $(PCD_BUILD)/reports/asap7/pcd_top/base
+ORFS_RESULTS = $(PCD_BUILD)/results/asap7/$(PCD_LEVEL)/base
+ORFS_REPORTS = $(PCD_BUILD)/reports/asap7/$(PCD_LEVEL)/base
 
 # Pass the dont-use list on the command line because the platform sets it unconditionally.
 # DFFHQx4 has no scan twin, and SLVT waits for the slack-driven swap after repair.
@@ -17,7 +29,7 @@ PCD_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   DESIGN_CONFIG=$(PCD_ROOT)/flow/config.mk WORK_HOME=$(PCD_BUILD) \
-  PCD_ROOT=$(PCD_ROOT) PCD_BUILD=$(PCD_BUILD) PCD_RTL="$(PCD_RTL)" \
+  DESIGN_NAME=$(PCD_LEVEL) DESIGN_NICKNAME=$(PCD_LEVEL) PCD_ROOT=$(PCD_ROOT) PCD_BUILD=$(PCD_BUILD) PCD_RTL="$(PCD_RTL)" \
   NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)"
 
 # Rewrite a stamp only when the hash of its inputs changes, so that stages follow content and not dates
@@ -57,7 +69,7 @@ synth: $(PCD_BUILD)/synth.done
 
 # Outline, SRAM placement, pins, taps, power grid and scan flops
 $(PCD_BUILD)/floorplan.done: $(PCD_BUILD)/synth.done $(PCD_BUILD)/stamps/floorplan.hash
-	$(PYTHON) $(PCD_ROOT)/flow/floorplan.py --netlist $(ORFS_RESULTS)/1_2_yosys.v \
+	$(PYTHON) $(PCD_ROOT)/flow/floorplan.py --level $(PCD_LEVEL) --netlist $(ORFS_RESULTS)/1_2_yosys.v \
 	  --platform $(FLOW_HOME)/platforms/asap7 --out $(PCD_BUILD)/floorplan
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
@@ -98,14 +110,14 @@ place: $(PCD_BUILD)/place.done
 place-ci: $(PCD_BUILD)/place_gp.done
 	$(call pcd_run,place_ci.tcl,3_3_place_ci,$(PCD_BUILD)/ci/place_ci.result,\
 	  PCD_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb PCD_OUT=$(PCD_BUILD)/ci)
-	@! sed -n '/place_ci: reading/,/place_ci: check_setup ends/p' $(PCD_BUILD)/logs/asap7/pcd_top/base/3_3_place_ci.log \
+	@! sed -n '/place_ci: reading/,/place_ci: check_setup ends/p' $(PCD_BUILD)/logs/asap7/$(PCD_LEVEL)/base/3_3_place_ci.log \
 	  | grep -E 'STA-[0-9]+|unconstrained endpoint|Warning: There' || { echo "place-ci: FAIL: constraints"; exit 1; }
 	@grep -q '^PASS' $(PCD_BUILD)/ci/place_ci.result || { cat $(PCD_BUILD)/ci/place_ci.result; exit 1; }
 	@echo "place-ci: PASS"
 
 # Early sign-off on the placed database
 early: $(PCD_BUILD)/place_dp.done
-	cd $(PCD_ROOT) && $(SIGNOFF) run signoff/pcd_top.toml --early $(ORFS_RESULTS)/3_place.odb --out $(PCD_BUILD)/early -j $(PCD_THREADS)
+	cd $(PCD_ROOT) && $(SIGNOFF) run signoff/$(PCD_LEVEL).toml --early $(ORFS_RESULTS)/3_place.odb --out $(PCD_BUILD)/early -j $(PCD_THREADS)
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(PCD_BUILD)/place_dp.done
@@ -128,7 +140,7 @@ place-image: $(PCD_BUILD)/place/placed.png
 # These stages run ORFS's do- targets, which don't compare file dates, and read backend.mk.
 ORFS_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   DESIGN_CONFIG=$(PCD_ROOT)/flow/backend.mk WORK_HOME=$(PCD_BUILD) \
-  PCD_ROOT=$(PCD_ROOT) PCD_BUILD=$(PCD_BUILD) PCD_RTL="$(PCD_RTL)" \
+  DESIGN_NAME=$(PCD_LEVEL) DESIGN_NICKNAME=$(PCD_LEVEL) PCD_ROOT=$(PCD_ROOT) PCD_BUILD=$(PCD_BUILD) PCD_RTL="$(PCD_RTL)" \
   NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)"
 
 CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT)/flow/post_cts.tcl \

@@ -1,6 +1,6 @@
 // Control group
 
-module pcd_control (
+module pcd_control #(parameter bit EARLY_GATHER = 1'b0) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -115,7 +115,7 @@ module pcd_control (
   logic [63:0] det_push_record;
   logic        det_record_taken;
 
-  pcd_scheduler u_scheduler (
+  pcd_scheduler #(.EARLY_GATHER (EARLY_GATHER)) u_scheduler (
     .clk                (clk),
     .rst_n              (rst_n),
     .stripe_open        (stripe_open),

@@ -1,6 +1,6 @@
 // Level scheduler
 
-module pcd_scheduler (
+module pcd_scheduler #(parameter bit EARLY_GATHER = 1'b0) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -134,7 +134,13 @@ module pcd_scheduler (
   logic [9:0] issue_ancestor;
   logic       issue_buf;
 
-  assign can_issue = (issue_state == ISSUE_IDLE) & stripe_active & (buffer_busy != 2'b11) & start_ready & (table_count != 3'(TABLE_DEPTH));
+  // With EARLY_GATHER, a window is gathered as soon as a buffer is free and then waits in
+  // ISSUE_START for an array context.
+  if (EARLY_GATHER) begin : g_early_gather
+    assign can_issue = (issue_state == ISSUE_IDLE) & stripe_active & (buffer_busy != 2'b11) & (table_count != 3'(TABLE_DEPTH));
+  end else begin : g_late_gather
+    assign can_issue = (issue_state == ISSUE_IDLE) & stripe_active & (buffer_busy != 2'b11) & start_ready & (table_count != 3'(TABLE_DEPTH));
+  end
   assign pick_l0   = l0_head_valid & (det_credit != 3'd0);
   assign pick_l1   = l1_head_valid & (l0_credit[8:2] != 7'd0);
   assign pick_l2   = scan_ready & (l1_credit[8:2] != 7'd0);
@@ -539,5 +545,11 @@ module pcd_scheduler (
       assert ((buf_release & ~buffer_busy) == 2'b00);
     end
   end
+
+  // The credit reservation is registered, so a pick must not see the credit of an issue less
+  // than four cycles old.
+  issues_four_cycles_apart: assert property (
+    @(posedge clk) disable iff (!rst_n) issue |-> !$past(issue, 1) && !$past(issue, 2) && !$past(issue, 3)
+  );
 
 endmodule

@@ -1,7 +1,8 @@
 // Pyramid cascade detector
 
 module pcd_top #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter bit EARLY_GATHER = 1'b0
 ) (
   // Clocks and resets
   input  logic        core_clk,
@@ -272,7 +273,7 @@ module pcd_top #(
   );
 
   // Scheduler, lists and detection output
-  pcd_control u_control (
+  pcd_control #(.EARLY_GATHER (EARLY_GATHER)) u_control (
     .clk           (core_clk),
     .rst_n         (control_rst_n),
     .scan_en       (scan_en),

@@ -35,3 +35,8 @@ hold-eco-routing-trial,pcd_top RTL of commit 431a899 (second closure pass's rout
 release-1.2-second-pass-first-start,pcd_top RTL of commit 7dfa815 (flow of commit 6fcfd14),clock tree: stopped by the input guard (hresetn has no hold path; exceptions widened since the scan swap),not read,not read,not read,not run,not run,
 release-1.2-second-pass,pcd_top RTL of commit 7dfa815 (flow of commit 42fe462),global route,-0.0258,-0.0311,not read,0,not run,
 release-1.2-second-pass,pcd_top RTL of commit 7dfa815 (flow of commit 42fe462),sign-off (func SS setup; func FF hold),0.0097,0.0,0.0063,0,0 DRC; 0 router markers,7946
+x32-workload-before,pcd_top_x32 RTL of release 1.2 at LANES 32 (gather after a free context),bench workload: 2965 cycles per 1000 pixels (pixel_interval_lanes 94.9; 16 lanes 5411),not run,not run,not run,not run,not run,
+x32-workload-early-gather,pcd_top_x32 with EARLY_GATHER (gather once a window buffer is free),bench workload: 2758 cycles per 1000 pixels (pixel_interval_lanes 88.3; 16 lanes unchanged at 5411),not run,not run,not run,not run,not run,
+x32-trial-synthesis,pcd_top_x32 with EARLY_GATHER,synthesis: 64237 cells (9096 flops at scan size 8685 um2) and 14667 um2 of SRAMs; outline sized 398.844 x 132.948 um at 46.06%,not run,not run,not run,not run,not run,
+pcd_top-netlist-early-gather-or,pcd_top with EARLY_GATHER = 0 written as (start_ready | EARLY_GATHER),synthesis compared with release 1.2: scheduler 3271 -> 3319 cells (other modules and flop names equal); form not kept,not run,not run,not run,not run,not run,
+pcd_top-netlist-early-gather-generate,pcd_top with EARLY_GATHER = 0 in a generate branch,synthesis compared with release 1.2: same cells by type and flop names and same text less source attributes (runs/pcd_top_netlist_compare.txt),not run,not run,not run,not run,not run,21181

@@ -2,7 +2,17 @@
 
 `timescale 1ns/1ps
 
+// Level under test, set by the design's bench defines
+`ifndef PCD_DUT
+`define PCD_DUT pcd_top
+`endif
+`ifndef PCD_LANES
+`define PCD_LANES 16
+`endif
+
 module pcd_tb;
+
+  localparam int DESIGN_LANES = `PCD_LANES;
 
   // Register map
   localparam logic [13:0] ID           = 14'h0000;
@@ -72,7 +82,7 @@ module pcd_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  pcd_top dut (
+  `PCD_DUT dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),
@@ -715,6 +725,8 @@ module pcd_tb;
     if (measure_first_cycle == 0 || cycles <= 0)
       fail("the steady-state rows were not measured");
     read_okay(LANES, lanes);
+    if (lanes != 32'(DESIGN_LANES))
+      fail($sformatf("LANES reads %0d, the design has %0d lanes", lanes, DESIGN_LANES));
     read_counters(values);
     $display("Steady state: %0d core cycles for %0d pixels (rows %0d to %0d)", cycles, pixels, meta[0], meta[1]);
     $display("FIGURE cycles_per_kpixel %0d", cycles * 1000 / pixels);
@@ -1672,7 +1684,7 @@ module pcd_tb;
       fail("ID or HSTATUS read had a wait state");
     check_register(CTRL, 32'h0, "CTRL reset value");
     check_register(STATUS, 32'h0, "STATUS reset value");
-    check_register(LANES, 32'd16, "LANES reset value");
+    check_register(LANES, 32'(DESIGN_LANES), "LANES reset value");
     check_register(STRIPE_ROWS, 32'd2160, "STRIPE_ROWS reset value");
     check_register(SHIFT, 32'h0, "SHIFT reset value");
     check_register(THRESH_L2, 32'h0, "THRESH_L2 reset value");
@@ -1725,7 +1737,7 @@ module pcd_tb;
     check_register(ID, ID_VALUE, "ID after a write");
     check_register(HSTATUS, 32'h0, "HSTATUS after a write");
     check_register(STATUS, 32'h0, "STATUS after a write");
-    check_register(LANES, 32'd16, "LANES after a write");
+    check_register(LANES, 32'(DESIGN_LANES), "LANES after a write");
     for (int i = 0; i < COUNTER_COUNT; i++)
       check_register(COUNTERS + 14'(4 * i), 32'h0, {counter_names[i], " after a write"});
 
