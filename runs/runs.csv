@@ -40,3 +40,5 @@ x32-workload-early-gather,pcd_top_x32 with EARLY_GATHER (gather once a window bu
 x32-trial-synthesis,pcd_top_x32 with EARLY_GATHER,synthesis: 64237 cells (9096 flops at scan size 8685 um2) and 14667 um2 of SRAMs; outline sized 398.844 x 132.948 um at 46.06%,not run,not run,not run,not run,not run,
 pcd_top-netlist-early-gather-or,pcd_top with EARLY_GATHER = 0 written as (start_ready | EARLY_GATHER),synthesis compared with release 1.2: scheduler 3271 -> 3319 cells (other modules and flop names equal); form not kept,not run,not run,not run,not run,not run,
 pcd_top-netlist-early-gather-generate,pcd_top with EARLY_GATHER = 0 in a generate branch,synthesis compared with release 1.2: same cells by type and flop names and same text less source attributes (runs/pcd_top_netlist_compare.txt),not run,not run,not run,not run,not run,21181
+x32-trial-placement,pcd_top_x32 with EARLY_GATHER as (start_ready | EARLY_GATHER) (function as commit 91b4cc5; 64301 cells at synthesis),placement at SS with scan flops and OCV (before SLVT swap),-0.0260,-0.1033,-0.0120,not run,not run,8782
+x32-trial-placement,pcd_top_x32 with EARLY_GATHER as (start_ready | EARLY_GATHER),placement after repair and SLVT swap (40 SLVT cells; 0.06%),-0.0009,-0.0009,-0.0119,M6 worst gcell 123.5% (estimate from guides),not run,8783

@@ -13,8 +13,11 @@ PITCH = {"M2": 0.039, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 
 HORIZONTAL = {"M2", "M4", "M6"}
 DBU = 1000.0
 
-# Bank columns over which M6 is the only east-west layer (x from and to, in um)
-REGIONS = {"R1": (89.0, 122.0), "W": (124.0, 157.0), "R2": (279.0, 312.0)}
+# Bank columns over which M6 is the only east-west layer (x from and to, in um), by level
+REGIONS = {
+    "pcd_top": {"R1": (89.0, 122.0), "W": (124.0, 157.0), "R2": (279.0, 312.0)},
+    "pcd_top_x32": {"R1": (91.6, 124.6), "W": (127.0, 160.0), "R2": (302.0, 335.0)},
+}
 
 
 def fail(message):
@@ -71,6 +74,7 @@ def main():
     parser.add_argument("guides", type=Path)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--layer", default="M6")
+    parser.add_argument("--level", default="pcd_top", choices=sorted(REGIONS))
     parser.add_argument("--png", type=Path)
     parser.add_argument("--limit", type=float, help="fail above this gcell usage in percent (default: report only)")
     args = parser.parse_args()
@@ -100,7 +104,7 @@ def main():
 
     # Summarize over each bank column and the whole die
     worst_all = 0.0
-    for name, (left, right) in [("die", (0.0, args.die[0]))] + list(REGIONS.items()):
+    for name, (left, right) in [("die", (0.0, args.die[0]))] + list(REGIONS[args.level].items()):
         cells = [demand[row][column] / capacity for row in range(rows) for column in range(columns)
                  if left <= (column + 0.5) * cell < right]
         cells.sort()
