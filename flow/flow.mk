@@ -121,7 +121,7 @@ early: $(PCD_BUILD)/place_dp.done
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(PCD_BUILD)/place_dp.done
-	$(PYTHON) $(PCD_ROOT)/scripts/check_floorplan.py --odb $(ORFS_RESULTS)/3_place.odb \
+	$(PYTHON) $(PCD_ROOT)/scripts/check_floorplan.py --level $(PCD_LEVEL) --odb $(ORFS_RESULTS)/3_place.odb \
 	  --floorplan-odb $(ORFS_RESULTS)/2_1_floorplan.odb --config $(PCD_ROOT)/flow/config.mk \
 	  --outline $(PCD_BUILD)/floorplan/floorplan.mk --chains 16
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check for pcd_top"""
+"""Floorplan and scan check"""
 
 import argparse
 import os
@@ -8,11 +8,16 @@ import shutil
 import sys
 from pathlib import Path
 
+ROOT = Path(__file__).resolve().parent.parent
+LEVELS = ("pcd_top", "pcd_top_x32")
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = (2.99, 3.01)
-# The frozen outline (specification, section Floorplan), held here apart from the generator
+# The frozen outline of pcd_top (specification, section Floorplan), held here apart from the generator
 FROZEN_DIE = (387.504, 129.168)
 FROZEN_CORE = (2.160, 2.160, 385.344, 126.900)
+# A level that is not frozen yet follows its generated outline, sized at 46% and 3:1 within 1%
+SIZED_UTILIZATION_PCT = 46.0
+SIZED_ASPECT = (2.97, 3.03)
 TOP_LAYER = "M7"
 SITE = 0.054
 PIN_TRACK = 0.048
@@ -37,7 +42,7 @@ PIN_SIDES = [
     (re.compile(r"^(ahb_|scan_|test_mode$|hclk$|hresetn$|core_rst_n$|core_clk$)"), "west"),
 ]
 
-FAULTS = ("orientation", "keepout")
+FAULTS = ("orientation", "keepout", "outline")
 
 failures = []
 
@@ -124,6 +129,28 @@ def check_outline(block, outline):
     planned = outline.get("DIE_AREA", "").split()
     if len(planned) != 4 or abs(float(planned[2]) - width) > 0.01 or abs(float(planned[3]) - height) > 0.01:
         fail(f"die {width:.3f} x {height:.3f} differs from the generated outline {planned}")
+
+
+def check_sized_outline(block, outline, level):
+    die = block.getDieArea()
+    width, height = microns(block, die.dx()), microns(block, die.dy())
+    aspect = width / height
+    say(f"{level} has no frozen outline yet, so it is held to its generated outline")
+    say(f"die {width:.3f} x {height:.3f} um, aspect {aspect:.4f} (allowed {SIZED_ASPECT[0]} to {SIZED_ASPECT[1]})")
+    if not SIZED_ASPECT[0] <= aspect <= SIZED_ASPECT[1]:
+        fail(f"die aspect {aspect:.4f} is not 3:1 within 1%")
+    if width <= height:
+        fail("the long side does not run east-west")
+    planned = outline.get("DIE_AREA", "").split()
+    if len(planned) != 4 or any(abs(float(a) - microns(block, b)) > 0.0005
+                                for a, b in zip(planned, (die.xMin(), die.yMin(), die.xMax(), die.yMax()))):
+        fail(f"die {width:.3f} x {height:.3f} differs from the generated outline {planned}")
+    core = block.getCoreArea()
+    found = tuple(round(microns(block, v), 3) for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+    planned = outline.get("CORE_AREA", "").split()
+    say(f"core {found}, generated {tuple(planned)}")
+    if len(planned) != 4 or any(abs(float(a) - b) > 0.0005 for a, b in zip(planned, found)):
+        fail(f"core {found} differs from the generated outline {planned}")
 
 
 def check_utilization(odb, start_path, placed, target_pct):
@@ -374,17 +401,25 @@ def check_scan(block, plain_patterns, chains, swaps):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the placed pcd_top to its floorplan and scan targets")
-    parser.add_argument("--odb", required=True, help="placed database")
-    parser.add_argument("--floorplan-odb", required=True, help="database after the scan swap, before taps")
-    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
-    parser.add_argument("--outline", required=True, help="generated outline (floorplan.mk)")
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets")
+    parser.add_argument("--level", default="pcd_top", choices=LEVELS,
+                        help="pcd_top is held to its frozen outline, a later level to its generated one")
+    parser.add_argument("--odb", help="placed database (default the level's final database)")
+    parser.add_argument("--floorplan-odb", help="database after the scan swap, before taps "
+                                                "(default the level's 2_1_floorplan.odb)")
+    parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"), help="flow settings (config.mk)")
+    parser.add_argument("--outline", help="generated outline (default the level's floorplan/floorplan.mk)")
     parser.add_argument("--plain-flop", action="append", default=[], help="regular expression of flops kept plain")
     parser.add_argument("--chains", type=int, default=0, help="require this many stitched chains")
     parser.add_argument("--eco-swaps", help="swap list of the ECO, whose RVT scan flops are allowed")
     parser.add_argument("--inject", choices=FAULTS, help="break the loaded design in memory, to see the check fail")
     args = parser.parse_args()
 
+    flow = ROOT / "build" / "flow" if args.level == "pcd_top" else ROOT / "build" / args.level / "flow"
+    results = flow / "results" / "asap7" / args.level / "base"
+    args.odb = args.odb or str(results / "6_final.odb")
+    args.floorplan_odb = args.floorplan_odb or str(results / "2_1_floorplan.odb")
+    args.outline = args.outline or str(flow / "floorplan" / "floorplan.mk")
     for path in (args.odb, args.floorplan_odb, args.config, args.outline) + ((args.eco_swaps,) if args.eco_swaps else ()):
         if not Path(path).is_file():
             stop(f"missing input {path}")
@@ -397,14 +432,27 @@ def main():
     outline = read_settings(args.outline)
     say(f"reading {args.odb}")
     block = read_block(odb, args.odb)
+    if block.getName() != args.level:
+        stop(f"{args.odb} holds {block.getName()}, not {args.level}")
     target = outline.get("PCD_TARGET_UTILIZATION")
     if target is None:
         stop(f"{args.outline} gives no PCD_TARGET_UTILIZATION")
+    target_pct = 100.0 * float(target)
 
     say("outline")
-    check_outline(block, outline)
+    if args.inject == "outline":
+        die = block.getDieArea()
+        say("injecting a fault: die 5% lower")
+        block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + int(0.95 * die.dy())))
+    if args.level == "pcd_top":
+        check_outline(block, outline)
+    else:
+        check_sized_outline(block, outline, args.level)
+        if abs(target_pct - SIZED_UTILIZATION_PCT) > 1e-6:
+            fail(f"the outline was generated for {target_pct:g}%, not {SIZED_UTILIZATION_PCT:g}%")
+        target_pct = SIZED_UTILIZATION_PCT
     say("utilization")
-    check_utilization(odb, args.floorplan_odb, block, 100.0 * float(target))
+    check_utilization(odb, args.floorplan_odb, block, target_pct)
     say("SRAM placement")
     macros = check_macros(block, args.inject)
     say("keep-outs")

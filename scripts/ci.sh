@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 flow_threads=${CI_FLOW_THREADS:-8}
 signoff_threads=${CI_SIGNOFF_THREADS:-6}
 
-mkdir -p build/ci
+mkdir -p build/ci build/pcd_top_x32/signoff
 : > build/ci/passed
 : > build/ci/failed
 
@@ -23,30 +23,41 @@ step() {
   else
     echo "$name" >> build/ci/failed
     echo "=== ci: $name FAILED in $((SECONDS - start)) s"
+    return 1
   fi
 }
 
-# Start a group of steps in the background, with its output in a log of its own
+# Start a group of steps in the background, with its output in a log of its own.
+# The group's steps record their own outcomes, so a group ends with 0 unless it was killed.
 lanes=()
 pids=()
 background() {
   local lane=$1
   shift
   echo "=== ci: $lane: started in the background, log in build/ci/$lane.log"
-  "$@" > "build/ci/$lane.log" 2>&1 &
+  ( "$@"; exit 0 ) > "build/ci/$lane.log" 2>&1 &
   lanes+=("$lane")
   pids+=($!)
 }
 
-# Start the function checks first, since they need only the sources
+# Start the function checks of both levels first, since they need only the sources
 background function step function signoff run signoff/pcd_top.toml -j "$signoff_threads" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# Run the model and simulation checks beside the flow
+x32_function() {
+  step x32_top python3 scripts/make_top_x32.py --check
+  step x32_function signoff run signoff/pcd_top_x32.toml -j "$signoff_threads" \
+    --only lock,design,bench,mutants --out build/pcd_top_x32/signoff/ci-function
+}
+background x32_function x32_function
+
+# Run the model and simulation checks of both levels beside the flow
 simulation() {
   step model make --no-print-directory model-test
   step four_state python3 scripts/four_state.py
   step gather_latency python3 scripts/gather_latency.py
+  step x32_four_state python3 scripts/four_state.py --level pcd_top_x32
+  step x32_gather_latency python3 scripts/gather_latency.py --level pcd_top_x32
 }
 background simulation simulation
 
@@ -54,14 +65,28 @@ background simulation simulation
 # They take about 8 minutes of floorplan and placement, and the placed database is the same without them.
 export SKIP_REPORT_METRICS=1
 
+# Synthesize the 32-lane level and judge its constraints on the netlist.
+# It has a build folder of its own, so its make call can't race with pcd_top's on the stamps.
+x32_flow() {
+  local results=build/pcd_top_x32/flow/results/asap7/pcd_top_x32/base
+  if step x32_synth make --no-print-directory synth PCD_LEVEL=pcd_top_x32 PCD_THREADS="$flow_threads"; then
+    step x32_early signoff run signoff/pcd_top_x32.toml --early "$results/1_2_yosys.v" \
+      -j "$signoff_threads" --out build/pcd_top_x32/signoff/ci-early
+  else
+    echo "=== ci: x32_early not run, because the synthesis failed"
+    echo x32_early >> build/ci/failed
+  fi
+}
+background x32_flow x32_flow
+
 # Place the design and check the global placement
-step place make --no-print-directory place-ci PCD_THREADS="$flow_threads"
-step detail make --no-print-directory detail-place PCD_THREADS="$flow_threads"
+step place make --no-print-directory place-ci PCD_LEVEL=pcd_top PCD_THREADS="$flow_threads"
+step detail make --no-print-directory detail-place PCD_LEVEL=pcd_top PCD_THREADS="$flow_threads"
 
 # Judge the placed database while the SLVT swap and its count run.
 # One make runs all three, because parallel make calls would race on the input stamps.
 step placed make --no-print-directory -k -j 3 --output-sync=target place early check-floorplan \
-  PCD_THREADS="$flow_threads"
+  PCD_LEVEL=pcd_top PCD_THREADS="$flow_threads"
 
 # Collect the background steps
 for index in "${!pids[@]}"; do

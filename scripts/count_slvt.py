@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of pcd_top"""
+"""SLVT share of standard cells"""
 
 import argparse
 import os
@@ -8,6 +8,8 @@ import sys
 from pathlib import Path
 
 CAP_PCT = 25.0
+LEVELS = ("pcd_top", "pcd_top_x32")
+ROOT = Path(__file__).resolve().parent.parent
 EXCLUDED = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -29,12 +31,18 @@ def relaunch():
 
 def main():
     parser = argparse.ArgumentParser(description="Count SLVT standard cells against the cap")
-    parser.add_argument("odb", help="placed or routed database")
+    parser.add_argument("odb", nargs="?", help="placed or routed database (default the level's final database)")
+    parser.add_argument("--level", choices=LEVELS,
+                        help="level of the database, which its top must match (default pcd_top, not matched)")
     parser.add_argument("--cap", type=float, default=CAP_PCT, help="largest SLVT share in percent")
     parser.add_argument("--inject", action="store_true",
                         help="swap every third logic cell to SLVT in memory, to see the check fail")
     args = parser.parse_args()
 
+    level = args.level or "pcd_top"
+    if args.odb is None:
+        flow = ROOT / "build" / "flow" if level == "pcd_top" else ROOT / "build" / level / "flow"
+        args.odb = str(flow / "results" / "asap7" / level / "base" / "6_final.odb")
     if not Path(args.odb).is_file():
         fail(f"no database {args.odb}")
     try:
@@ -48,6 +56,8 @@ def main():
     if odb.read_db(db, args.odb) is None or db.getChip() is None:
         fail(f"{args.odb} holds no design")
     block = db.getChip().getBlock()
+    if args.level and block.getName() != args.level:
+        fail(f"{args.odb} holds {block.getName()}, not {args.level}")
 
     # Swap cells to SLVT in memory for the bad-input run
     if args.inject:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check for pcd_top"""
+"""Four-state reset check"""
 
 import argparse
 import re
@@ -10,6 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb" / "four_state"
+LANES = {"pcd_top": 16, "pcd_top_x32": 32}
 ORDERS = ("core_first", "ahb_first")
 CORE_OUTPUTS = ("pix_tready", "det_tvalid", "det_tlast")
 AHB_OUTPUTS = ("ahb_hreadyout", "ahb_hresp", "ahb_hrdata")
@@ -18,7 +19,7 @@ RUN_SECONDS = 300
 
 # Icarus reads immediate assertions but not concurrent ones
 CONCURRENT = re.compile(r"(?:\b\w+\s*:\s*)?\bassert\s+property\s*\(")
-LEFTOVER = re.compile(r"\|->|\|=>|\bproperty\b|\$past\b|\$stable\b")
+LEFTOVER = re.compile(r"\|->|\|=>|##|\bproperty\b|\$past\b|\$stable\b")
 
 # Bad inputs: a control output's register without its reset
 INJECTIONS = {
@@ -47,6 +48,24 @@ def finish():
     if failures:
         say(f"FAIL: {len(failures)} problem(s), first: {failures[0]}")
         sys.exit(1)
+
+
+def shown(path):
+    path = Path(path).absolute()
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
+def rtl_sources(level):
+    """The level's RTL: the shared units and its own top."""
+    sources = sorted((ROOT / "rtl").glob("*.sv"))
+    if level != "pcd_top":
+        sources = [source for source in sources if source.name != "pcd_top.sv"]
+        sources.append(ROOT / "rtl" / "x32" / f"{level}.sv")
+    for source in sources:
+        if not source.is_file():
+            fail(f"no RTL file {shown(source)}")
+    finish()
+    return sources
 
 
 def strip_concurrent(text):
@@ -78,11 +97,11 @@ def strip_concurrent(text):
     return "".join(pieces), count
 
 
-def copy_rtl(destination, inject):
+def copy_rtl(destination, inject, level):
     if destination.exists():
         shutil.rmtree(destination)
     destination.mkdir(parents=True)
-    sources = sorted((ROOT / "rtl").glob("*.sv"))
+    sources = rtl_sources(level)
     if not sources:
         fail("no RTL in rtl/")
         finish()
@@ -99,7 +118,7 @@ def copy_rtl(destination, inject):
             fail(f"{source.name}: a temporal operator is left after stripping")
         total += count
         (destination / source.name).write_text(text)
-    say(f"copied {len(sources)} RTL files to {destination.relative_to(ROOT)}, {total} concurrent assertions blanked")
+    say(f"copied {len(sources)} RTL files to {shown(destination)}, {total} concurrent assertions blanked")
 
     # Apply the bad input
     if inject:
@@ -115,13 +134,14 @@ def copy_rtl(destination, inject):
     return sorted(destination.glob("*.sv"))
 
 
-def compile_bench(build, sources):
+def compile_bench(build, sources, level):
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             fail(f"{tool} is not on PATH")
     finish()
     image = build / "four_state.vvp"
     command = ["iverilog", "-g2012", "-s", "four_state_tb", "-o", str(image),
+               f"-DPCD_DUT={level}", f"-DPCD_LANES={LANES[level]}",
                *map(str, sorted(BENCH.glob("*.sv"))), *map(str, sources)]
     say("compiling with iverilog -g2012")
     result = subprocess.run(command, capture_output=True, text=True)
@@ -132,7 +152,7 @@ def compile_bench(build, sources):
         if "constant selects in always_* processes" not in line:
             say(f"iverilog: {line}")
     if result.returncode != 0 or not image.exists():
-        fail(f"iverilog exited with {result.returncode}, see {build.relative_to(ROOT)}/compile.log")
+        fail(f"iverilog exited with {result.returncode}, see {shown(build)}/compile.log")
     finish()
     return image
 
@@ -175,7 +195,7 @@ def run_order(build, image, order):
     if result.returncode != 0:
         fail(f"{order}: vvp exited with {result.returncode}")
     if not ended:
-        fail(f"{order}: the bench did not reach its end line, see {log_path.relative_to(ROOT)}")
+        fail(f"{order}: the bench did not reach its end line, see {shown(log_path)}")
         return None
     if watched is None:
         fail(f"{order}: no watched-cycle count in the log")
@@ -192,17 +212,22 @@ def run_order(build, image, order):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", default="pcd_top", choices=sorted(LANES), help="top to simulate")
+    parser.add_argument("--build", help="build folder (default build/four_state for pcd_top, "
+                                        "build/LEVEL/four_state otherwise, and inject_KIND below it for --inject)")
     parser.add_argument("--inject", nargs="?", const="det_tvalid", choices=sorted(INJECTIONS),
                         help="run on an RTL copy in which this output's register has no reset (must FAIL)")
     arguments = parser.parse_args()
 
-    build = ROOT / "build" / "four_state"
+    level = arguments.level
+    build = ROOT / "build" / "four_state" if level == "pcd_top" else ROOT / "build" / level / "four_state"
     if arguments.inject:
         build = build / f"inject_{arguments.inject}"
+    build = Path(arguments.build).absolute() if arguments.build else build
     build.mkdir(parents=True, exist_ok=True)
 
-    sources = copy_rtl(build / "rtl", arguments.inject)
-    image = compile_bench(build, sources)
+    sources = copy_rtl(build / "rtl", arguments.inject, level)
+    image = compile_bench(build, sources, level)
 
     results = {}
     for order in ORDERS:

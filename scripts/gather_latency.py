@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gather latency check for pcd_top"""
+"""Gather latency check"""
 
 import argparse
 import re
@@ -12,12 +12,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb" / "gather"
 MODELS = ROOT / "tb" / "four_state"
+LANES = {"pcd_top": 16, "pcd_top_x32": 32}
 LATENCY_LIMIT = 4
 RUN_SECONDS = 600
 
 # Icarus reads immediate assertions but not concurrent ones
 CONCURRENT = re.compile(r"(?:\b\w+\s*:\s*)?\bassert\s+property\s*\(")
-LEFTOVER = re.compile(r"\|->|\|=>|\bproperty\b|\$past\b|\$stable\b")
+LEFTOVER = re.compile(r"\|->|\|=>|##|\bproperty\b|\$past\b|\$stable\b")
 
 # Bad input: one more register between the gather lanes and the window register
 LATE_SIGNALS = ("complete", "buf", "half", "y_phase", "rows")
@@ -61,6 +62,24 @@ def finish():
         sys.exit(1)
 
 
+def shown(path):
+    path = Path(path).absolute()
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
+def rtl_sources(level):
+    """The level's RTL: the shared units and its own top."""
+    sources = sorted((ROOT / "rtl").glob("*.sv"))
+    if level != "pcd_top":
+        sources = [source for source in sources if source.name != "pcd_top.sv"]
+        sources.append(ROOT / "rtl" / "x32" / f"{level}.sv")
+    for source in sources:
+        if not source.is_file():
+            fail(f"no RTL file {shown(source)}")
+    finish()
+    return sources
+
+
 def strip_concurrent(text):
     """Blank every concurrent assertion, keeping the line numbers."""
     pieces = []
@@ -101,11 +120,11 @@ def delay_window_register(text):
     return text[:ports_end] + LATE_STAGE + body
 
 
-def copy_rtl(destination, inject):
+def copy_rtl(destination, inject, level):
     if destination.exists():
         shutil.rmtree(destination)
     destination.mkdir(parents=True)
-    sources = sorted((ROOT / "rtl").glob("*.sv"))
+    sources = rtl_sources(level)
     if not sources:
         fail("no RTL in rtl/")
         finish()
@@ -122,7 +141,7 @@ def copy_rtl(destination, inject):
             fail(f"{source.name}: a temporal operator is left after stripping")
         total += count
         (destination / source.name).write_text(text)
-    say(f"copied {len(sources)} RTL files to {destination.relative_to(ROOT)}, {total} concurrent assertions blanked")
+    say(f"copied {len(sources)} RTL files to {shown(destination)}, {total} concurrent assertions blanked")
 
     # Apply the bad input
     if inject:
@@ -136,7 +155,7 @@ def copy_rtl(destination, inject):
     return sorted(destination.glob("*.sv"))
 
 
-def compile_bench(build, sources):
+def compile_bench(build, sources, level):
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             fail(f"{tool} is not on PATH")
@@ -145,9 +164,10 @@ def compile_bench(build, sources):
     models = [MODELS / "sram_models.sv", MODELS / "icg_model.sv"]
     for model in models:
         if not model.exists():
-            fail(f"model {model.relative_to(ROOT)} is missing")
+            fail(f"model {shown(model)} is missing")
     finish()
     command = ["iverilog", "-g2012", "-s", "gather_tb", "-o", str(image),
+               f"-DPCD_DUT={level}", f"-DPCD_LANES={LANES[level]}",
                *map(str, sorted(BENCH.glob("*.sv"))), *map(str, models), *map(str, sources)]
     say("compiling with iverilog -g2012")
     result = subprocess.run(command, capture_output=True, text=True)
@@ -158,7 +178,7 @@ def compile_bench(build, sources):
         if "constant selects in always_* processes" not in line:
             say(f"iverilog: {line}")
     if result.returncode != 0 or not image.exists():
-        fail(f"iverilog exited with {result.returncode}, see {build.relative_to(ROOT)}/compile.log")
+        fail(f"iverilog exited with {result.returncode}, see {shown(build)}/compile.log")
     finish()
     return image
 
@@ -205,23 +225,27 @@ def run_bench(build, image):
     if process.returncode != 0:
         fail(f"vvp exited with {process.returncode}")
     if not ended or summary is None:
-        fail(f"the bench did not reach its end line, see {log_path.relative_to(ROOT)}")
+        fail(f"the bench did not reach its end line, see {shown(log_path)}")
     return windows, summary
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", default="pcd_top", choices=sorted(LANES), help="top to simulate")
+    parser.add_argument("--build", help="build folder (default build/gather for pcd_top, build/LEVEL/gather "
+                                        "otherwise, and inject below it for --inject)")
     parser.add_argument("--inject", action="store_true",
                         help="run on an RTL copy with one more register before the window register (must FAIL)")
     arguments = parser.parse_args()
 
-    build = ROOT / "build" / "gather"
+    build = ROOT / "build" / "gather" if arguments.level == "pcd_top" else ROOT / "build" / arguments.level / "gather"
     if arguments.inject:
         build = build / "inject"
+    build = Path(arguments.build).absolute() if arguments.build else build
     build.mkdir(parents=True, exist_ok=True)
 
-    sources = copy_rtl(build / "rtl", arguments.inject)
-    image = compile_bench(build, sources)
+    sources = copy_rtl(build / "rtl", arguments.inject, arguments.level)
+    image = compile_bench(build, sources, arguments.level)
     windows, summary = run_bench(build, image)
     if summary is None:
         finish()

@@ -4,9 +4,27 @@
 set -u
 cd "$(dirname "$0")/.."
 
-results=${PCD_RESULTS:-build/flow/results/asap7/pcd_top/base}
-out=${PCD_CHECKS:-build/checks}
+# Level and its folders
+level=${1:-${PCD_LEVEL:-pcd_top}}
+case $level in
+  pcd_top)
+    flow=build/flow
+    checks=build/checks
+    ;;
+  pcd_top_x32)
+    flow=build/$level/flow
+    checks=build/$level/checks
+    ;;
+  *)
+    echo "checks: ERROR: level $level is neither pcd_top nor pcd_top_x32"
+    exit 1
+    ;;
+esac
+flow=${PCD_FLOW:-$flow}
+results=${PCD_RESULTS:-$flow/results/asap7/$level/base}
+out=${PCD_CHECKS:-$checks}
 mkdir -p "$out"
+echo "=== checks: $level, results in $results, logs in $out"
 
 passed=0
 failed=0
@@ -29,17 +47,20 @@ check() {
   fi
 }
 
-check scan_shift python3 scripts/scan_shift.py --netlist "$results/6_final.v"
-check rtl_lockstep python3 scripts/rtl_lockstep.py --netlist "$results/6_final.v"
-check four_state python3 scripts/four_state.py
-check gather_latency python3 scripts/gather_latency.py
-check slvt python3 scripts/count_slvt.py "$results/6_final.odb"
-check floorplan python3 scripts/check_floorplan.py --odb "$results/6_final.odb" \
+# Each check works in a folder of its own under the level's log folder.
+check scan_shift python3 scripts/scan_shift.py --level "$level" --netlist "$results/6_final.v" \
+  --build "$out/scan"
+check rtl_lockstep python3 scripts/rtl_lockstep.py --level "$level" --netlist "$results/6_final.v" \
+  --build "$out/lockstep"
+check four_state python3 scripts/four_state.py --level "$level" --build "$out/four_state"
+check gather_latency python3 scripts/gather_latency.py --level "$level" --build "$out/gather"
+check slvt python3 scripts/count_slvt.py --level "$level" "$results/6_final.odb"
+check floorplan python3 scripts/check_floorplan.py --level "$level" --odb "$results/6_final.odb" \
   --floorplan-odb "$results/2_1_floorplan.odb" --config flow/config.mk \
-  --outline build/flow/floorplan/floorplan.mk --chains 16 --eco-swaps build/flow/eco/eco_swaps.txt
+  --outline "$flow/floorplan/floorplan.mk" --chains 16 --eco-swaps "$flow/eco/eco_swaps.txt"
 
 for name in "${failures[@]}"; do
   echo "checks: failed: $name"
 done
-echo "checks: $passed passed, $failed failed"
+echo "checks: $level: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

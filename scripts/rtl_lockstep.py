@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lockstep co-simulation of the pcd_top RTL against its netlist"""
+"""Lockstep co-simulation of the RTL against its netlist"""
 
 import argparse
 import os
@@ -19,8 +19,7 @@ sys.path.insert(0, str(ROOT / "model"))
 BENCH = ROOT / "tb" / "lockstep"
 TESTBENCH = BENCH / "lockstep_tb.v"
 MODELS = BENCH / "lockstep_models.v"
-DEFAULT_NETLIST = ROOT / "build" / "flow" / "results" / "asap7" / "pcd_top" / "base" / "6_final.v"
-TOP = "pcd_top"
+LEVELS = ("pcd_top", "pcd_top_x32")
 RENAMED = "lockstep_netlist"
 WEIGHT_BANK = r"\u_compute/u_weight_store/u_weight_bank/u_macro"
 INJECT_SCOPE = r"\u_compute/u_dot_array/g_lane[0].u_lane/"
@@ -64,8 +63,9 @@ try:
 except ImportError as error:
     fail(f"can't import {error.name}: {error}")
 
-# Let the imported scan shift functions fail under this check's name
+# Let the imported scan shift and four-state functions fail under this check's name
 scan_shift.fail = fail
+four_state.fail = fail
 
 
 def run_tool(command, timeout, what):
@@ -83,16 +83,16 @@ def run_tool(command, timeout, what):
 
 # Netlist copy
 
-def prepare_netlist(source, target, inject):
+def prepare_netlist(source, target, inject, top):
     text = source.read_text()
     modules = re.findall(r"^\s*module\s+(\S+?)\s*\(", text, re.M)
-    if modules != [TOP]:
-        fail(f"{source} holds modules {modules}, expected one flat {TOP}")
+    if modules != [top]:
+        fail(f"{source} holds modules {modules}, expected one flat {top}")
     if len(re.findall(r"^\s*endmodule\b", text, re.M)) != 1:
         fail(f"{source} does not end its one module exactly once")
     if f"{WEIGHT_BANK} " not in text:
         fail(f"{source} has no weight bank instance {WEIGHT_BANK}")
-    text = re.sub(rf"^(\s*module\s+){TOP}(\s*\()", rf"\g<1>{RENAMED}\g<2>", text, count=1, flags=re.M)
+    text = re.sub(rf"^(\s*module\s+){top}(\s*\()", rf"\g<1>{RENAMED}\g<2>", text, count=1, flags=re.M)
 
     if inject:
         text = inject_fault(text)
@@ -157,12 +157,12 @@ def build_cells(build, timeout):
 
 # RTL copy
 
-def prepare_rtl(build):
+def prepare_rtl(build, top):
     destination = build / "rtl"
     if destination.exists():
         shutil.rmtree(destination)
     destination.mkdir(parents=True)
-    sources = sorted((ROOT / "rtl").glob("*.sv"))
+    sources = four_state.rtl_sources(top)
     if not sources:
         fail("no RTL in rtl/")
     blanked = 0
@@ -263,17 +263,17 @@ def make_stimulus(build, seed):
 
 # Simulation
 
-def compile_icarus(build, netlist, cells, timeout):
+def compile_icarus(build, netlist, cells, timeout, top):
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             fail(f"{tool} is not on PATH")
-    rtl = prepare_rtl(build)
+    rtl = prepare_rtl(build, top)
     image = build / "lockstep.vvp"
     if image.exists():
         image.unlink()
 
     # Put the testbench and models first, so that the netlist and RTL inherit their timescale
-    command = ["iverilog", "-g2012", "-s", "lockstep_tb", "-o", str(image),
+    command = ["iverilog", "-g2012", "-s", "lockstep_tb", "-o", str(image), f"-DPCD_DUT={top}",
                f"-Plockstep_tb.MAX_BEATS={MAX_BEATS}", f"-Plockstep_tb.MAX_TRANSFERS={MAX_TRANSFERS}",
                f"-Plockstep_tb.REPORT_LIMIT={REPORT_LIMIT}",
                str(TESTBENCH), str(MODELS), str(cells), str(netlist), *map(str, rtl)]
@@ -293,13 +293,13 @@ def compile_icarus(build, netlist, cells, timeout):
     return ["vvp", "-n", str(image)]
 
 
-def compile_verilator(build, netlist, cells, timeout):
+def compile_verilator(build, netlist, cells, timeout, top):
     if not shutil.which("verilator"):
         fail("verilator is not on PATH")
     objects = build / "obj"
     if objects.exists():
         shutil.rmtree(objects)
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
+    rtl = four_state.rtl_sources(top)
     if not rtl:
         fail("no RTL in rtl/")
 
@@ -308,7 +308,7 @@ def compile_verilator(build, netlist, cells, timeout):
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "--top-module", "lockstep_tb",
                "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-COMBDLY",
-               "-Wno-LATCH", f"-GMAX_BEATS={MAX_BEATS}", f"-GMAX_TRANSFERS={MAX_TRANSFERS}",
+               "-Wno-LATCH", f"-DPCD_DUT={top}", f"-GMAX_BEATS={MAX_BEATS}", f"-GMAX_TRANSFERS={MAX_TRANSFERS}",
                f"-GREPORT_LIMIT={REPORT_LIMIT}",
                "-CFLAGS", "-O1", "-Mdir", str(objects),
                str(TESTBENCH), str(MODELS), str(cells), str(netlist), *map(str, rtl)]
@@ -355,12 +355,13 @@ def show_progress(log_path, shown):
 # Main
 
 def main():
-    parser = argparse.ArgumentParser(description="Co-simulate the pcd_top RTL and netlist in lockstep")
-    parser.add_argument("--netlist", default=str(DEFAULT_NETLIST), help="final Verilog netlist of pcd_top")
+    parser = argparse.ArgumentParser(description="Co-simulate the RTL and netlist of a level in lockstep")
+    parser.add_argument("--level", default="pcd_top", choices=LEVELS, help="top of the RTL and the netlist")
+    parser.add_argument("--netlist", help="Verilog netlist of the level (default its final netlist)")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator",
                         help="verilator (2-state, random start values) or icarus (4-state, unknown outputs fail)")
-    parser.add_argument("--build", help="build folder (default build/lockstep/SIMULATOR, and inject/ below it "
-                                        "for --inject)")
+    parser.add_argument("--build", help="build folder (default build/lockstep/SIMULATOR for pcd_top and "
+                                        "build/LEVEL/lockstep/SIMULATOR otherwise, and inject/ below it for --inject)")
     parser.add_argument("--seed", type=int, default=1, help="stimulus, handshake and start-value seed, 1 or more")
     parser.add_argument("--cycles", type=int,
                         help=f"core_clk cycles to simulate (default {DEFAULT_CYCLES['verilator']} with Verilator, "
@@ -375,7 +376,9 @@ def main():
         fail("--cycles must be at least 1000, --seed and --timeout positive, --valid-percent 1 to 100")
 
     started = time.monotonic()
-    build = ROOT / "build" / "lockstep" / args.simulator
+    top = args.level
+    flow = ROOT / "build" / "flow" if top == "pcd_top" else ROOT / "build" / top / "flow"
+    build = (ROOT / "build" if top == "pcd_top" else ROOT / "build" / top) / "lockstep" / args.simulator
     if args.inject:
         build = build / "inject"
     build = (Path(args.build) if args.build else build).resolve()
@@ -385,13 +388,13 @@ def main():
             fail(f"missing {path}")
 
     # Netlist
-    source = Path(args.netlist)
+    source = Path(args.netlist or flow / "results" / "asap7" / top / "base" / "6_final.v")
     if not source.is_file():
         fail(f"no netlist {source}")
     netlist = build / "netlist.v"
     say(f"reading {source}")
-    instances = prepare_netlist(source, netlist, args.inject)
-    say(f"{instances} instances, module {TOP} renamed to {RENAMED} in {netlist}")
+    instances = prepare_netlist(source, netlist, args.inject, top)
+    say(f"{instances} instances, module {top} renamed to {RENAMED} in {netlist}")
 
     cells, known = build_cells(build, args.timeout)
     masters = set(instance_masters(netlist.read_text()))
@@ -403,10 +406,10 @@ def main():
     # Build and run
     compile_started = time.monotonic()
     if args.simulator == "verilator":
-        command = compile_verilator(build, netlist, cells, args.timeout)
+        command = compile_verilator(build, netlist, cells, args.timeout, top)
         command += ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
     else:
-        command = compile_icarus(build, netlist, cells, args.timeout)
+        command = compile_icarus(build, netlist, cells, args.timeout, top)
     compiled = time.monotonic() - compile_started
     say(f"compiled in {compiled:.0f} s")
     command += [f"+seed={args.seed}", f"+cycles={cycles}", f"+valid_percent={args.valid_percent}",

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift check for pcd_top"""
+"""Scan shift check"""
 
 import argparse
 import gzip
@@ -16,7 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TESTBENCH = ROOT / "tb" / "scan" / "scan_shift_tb.v"
 MODELS = ROOT / "tb" / "scan" / "scan_models.v"
 SHIFT_SDC = ROOT / "constraints" / "pcd_top_shift.sdc"
-TOP = "pcd_top"
+LEVELS = ("pcd_top", "pcd_top_x32")
 CHAINS = 16
 CHAIN_CLOCKS = ["core_clk"] * 15 + ["hclk"]
 VT_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
@@ -96,7 +96,8 @@ def expand(name, msb, lsb):
 
 
 class Parser:
-    def __init__(self, text):
+    def __init__(self, text, top):
+        self.top = top
         self.tokens = [t for t in TOKEN.findall(text) if not t.startswith(("//", "/*"))]
         self.position = 0
         self.ranges = {}
@@ -164,13 +165,13 @@ class Parser:
                 continue
             modules += 1
             name = identifier(self.take())
-            if name != TOP:
-                raise ValueError(f"module {name} found; only a flat {TOP} is read")
+            if name != self.top:
+                raise ValueError(f"module {name} found; only a flat {self.top} is read")
             while self.take() != ";":
                 pass
             self.body(netlist)
         if modules != 1:
-            raise ValueError(f"{modules} modules found, expected one flat {TOP}")
+            raise ValueError(f"{modules} modules found, expected one flat {self.top}")
         return netlist
 
     def body(self, netlist):
@@ -225,10 +226,10 @@ class Parser:
         netlist.raw_names[name] = raw
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     text = Path(path).read_text()
     try:
-        netlist = Parser(text).parse()
+        netlist = Parser(text, top).parse()
     except ValueError as error:
         fail(f"can't parse {path}: {error}")
     for name, (master, pins) in netlist.instances.items():
@@ -526,7 +527,7 @@ def shift_period():
     return periods["core_clk"] / 1000.0
 
 
-def simulate(netlist_path, cells, build, period, stimulus, timeout):
+def simulate(netlist_path, cells, build, period, stimulus, timeout, top):
     iverilog = shutil.which("iverilog")
     vvp = shutil.which("vvp")
     if not iverilog or not vvp:
@@ -540,7 +541,7 @@ def simulate(netlist_path, cells, build, period, stimulus, timeout):
     image = build / "scan_shift.vvp"
     say(f"compiling with Icarus ({period:g} ns shift clock)")
     started = time.monotonic()
-    command = [iverilog, "-g2005", "-o", str(image), "-s", "scan_shift_tb",
+    command = [iverilog, "-g2005", "-o", str(image), "-s", "scan_shift_tb", f"-DPCD_DUT={top}",
                f"-Pscan_shift_tb.PERIOD_NS={period}", f"-Pscan_shift_tb.MAX_CYCLES={MAX_CYCLES}",
                str(TESTBENCH), str(MODELS), str(cells), str(netlist_path)]
     try:
@@ -625,11 +626,13 @@ def compare(chain, samples, stimulus):
 # Main
 
 def main():
-    parser = argparse.ArgumentParser(description="Simulate scan shift through every chain of a pcd_top netlist")
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--netlist", help="Verilog netlist of pcd_top")
+    parser = argparse.ArgumentParser(description="Simulate scan shift through every chain of a netlist")
+    parser.add_argument("--level", default="pcd_top", choices=LEVELS, help="top of the netlist")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--netlist", help="Verilog netlist of the level (default its final netlist)")
     source.add_argument("--odb", help="OpenROAD database, written to a netlist first")
-    parser.add_argument("--build", help="build folder (default build/scan, or build/scan/inject_KIND)")
+    parser.add_argument("--build", help="build folder (default build/scan for pcd_top and build/LEVEL/scan otherwise, "
+                                        "or inject_KIND below it)")
     parser.add_argument("--margin", type=int, default=64, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1, help="stimulus seed")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool step")
@@ -641,7 +644,9 @@ def main():
         fail("--margin and --timeout must be positive")
 
     started = time.monotonic()
-    build = ROOT / "build" / "scan"
+    top = args.level
+    flow = ROOT / "build" / "flow" if top == "pcd_top" else ROOT / "build" / top / "flow"
+    build = ROOT / "build" / "scan" if top == "pcd_top" else ROOT / "build" / top / "scan"
     if args.inject:
         build = build / f"inject_{args.inject}"
     build = Path(args.build) if args.build else build
@@ -656,11 +661,11 @@ def main():
         netlist_path = build / "from_odb.v"
         write_netlist(Path(args.odb), netlist_path, build, args.timeout)
     else:
-        netlist_path = Path(args.netlist)
+        netlist_path = Path(args.netlist or flow / "results" / "asap7" / top / "base" / "6_final.v")
         if not netlist_path.is_file():
             fail(f"no netlist {netlist_path}")
     say(f"reading {netlist_path}")
-    netlist = read_netlist(netlist_path)
+    netlist = read_netlist(netlist_path, top)
     say(f"{len(netlist.instances)} instances, {len(netlist.ports)} ports")
     for port, direction, bits in REQUIRED_PORTS:
         if netlist.ports.get(port) != (direction, bits):
@@ -676,7 +681,7 @@ def main():
         broken = build / f"inject_{args.inject}.v"
         inject(args.inject, netlist, chains, netlist_path, broken)
         netlist_path = broken
-        netlist = read_netlist(netlist_path)
+        netlist = read_netlist(netlist_path, top)
         connect = Connectivity(netlist, directions)
         chains, on_chain = trace_chains(connect)
 
@@ -697,7 +702,7 @@ def main():
         fail(f"{cycles} cycles exceed the testbench's {MAX_CYCLES}")
     generator = random.Random(args.seed)
     stimulus = [generator.getrandbits(CHAINS) for _ in range(cycles)]
-    samples, counts, compiled, simulated = simulate(netlist_path, cells, build, period, stimulus, args.timeout)
+    samples, counts, compiled, simulated = simulate(netlist_path, cells, build, period, stimulus, args.timeout, top)
 
     # Per-chain results
     failures = []

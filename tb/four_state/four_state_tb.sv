@@ -1,6 +1,14 @@
 // Four-state reset bench
 `timescale 1ps/1ps
 
+// Top under test, set by the check's --level
+`ifndef PCD_DUT
+`define PCD_DUT pcd_top
+`endif
+`ifndef PCD_LANES
+`define PCD_LANES 16
+`endif
+
 module four_state_tb;
 
   // Limits from the interface guide, section Resets
@@ -58,7 +66,7 @@ module four_state_tb;
   logic ahb_hready;
   assign ahb_hready = ahb_hreadyout;
 
-  pcd_top #(.LANES(16)) dut (
+  `PCD_DUT #(.LANES(`PCD_LANES)) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),

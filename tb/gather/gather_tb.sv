@@ -1,6 +1,14 @@
 // Gather latency bench
 `timescale 1ps/1ps
 
+// Top under test, set by the check's --level
+`ifndef PCD_DUT
+`define PCD_DUT pcd_top
+`endif
+`ifndef PCD_LANES
+`define PCD_LANES 16
+`endif
+
 module gather_tb;
 
   localparam int LATENCY_LIMIT = 4;
@@ -47,7 +55,7 @@ module gather_tb;
   logic        ahb_hresp;
   logic [15:0] scan_out;
 
-  pcd_top #(.LANES(16)) dut (
+  `PCD_DUT #(.LANES(`PCD_LANES)) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),

@@ -2,6 +2,11 @@
 
 `timescale 1ps/1ps
 
+// RTL top, set by the check's --level
+`ifndef PCD_DUT
+`define PCD_DUT pcd_top
+`endif
+
 module lockstep_tb;
 
   parameter integer MAX_BEATS = 32768;
@@ -61,7 +66,7 @@ module lockstep_tb;
   // The only subordinate on the bus, so HREADY is its own HREADYOUT
   assign ahb_hready = rtl_ahb_hreadyout;
 
-  pcd_top rtl (
+  `PCD_DUT rtl (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Top under test, set by the check's --level
+`ifndef PCD_DUT
+`define PCD_DUT pcd_top
+`endif
+
 module scan_shift_tb;
 
   parameter real PERIOD_NS = 5.0;
@@ -28,7 +33,7 @@ module scan_shift_tb;
   reg [1023:0] stimulus_file;
   reg [1023:0] response_file;
 
-  pcd_top dut (
+  `PCD_DUT dut (
     .core_clk      (core_clk),
     .core_rst_n    (1'b1),
     .hclk          (hclk),
