@@ -13,6 +13,9 @@ else ifeq ($(PCD_LEVEL),pcd_top_x32)
 PCD_BUILD ?= $(PCD_ROOT)/build/$(PCD_LEVEL)/flow
 PCD_RTL ?= $(sort $(filter-out %/pcd_top.sv,$(wildcard $(PCD_ROOT)/rtl/*.sv)) $(PCD_ROOT)/rtl/x32/pcd_top_x32.sv)
 PCD_CHECKS ?= $(PCD_ROOT)/build/$(PCD_LEVEL)/checks
+# Let the legalizer move a cell up to 59 um across and 54 um up or down: the resizer put a long-wire
+# buffer 9 um inside bank 1 on the first full pass, beyond the default 27 um window.
+PCD_LEVEL_SETTINGS = DETAIL_PLACEMENT_ARGS="-max_displacement {1100 200}"
 else
 $(error PCD_LEVEL must be pcd_top or pcd_top_x32, not $(PCD_LEVEL))
 endif
@@ -30,7 +33,7 @@ PCD_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   DESIGN_CONFIG=$(PCD_ROOT)/flow/config.mk WORK_HOME=$(PCD_BUILD) \
   DESIGN_NAME=$(PCD_LEVEL) DESIGN_NICKNAME=$(PCD_LEVEL) PCD_ROOT=$(PCD_ROOT) PCD_BUILD=$(PCD_BUILD) PCD_RTL="$(PCD_RTL)" \
-  NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)"
+  NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)" $(PCD_LEVEL_SETTINGS)
 
 # Rewrite a stamp only when the hash of its inputs changes, so that stages follow content and not dates
 define pcd_stamp
@@ -54,9 +57,11 @@ FLOORPLAN_INPUTS = $(PCD_ROOT)/flow/floorplan.py $(PCD_ROOT)/flow/pins.tcl $(PCD
   $(PCD_ROOT)/flow/scan_swap.tcl
 PLACE_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl $(PCD_ROOT)/flow/supply_connect.tcl $(PCD_ROOT)/flow/place_report.tcl $(PCD_ROOT)/flow/vt_swap.tcl $(PCD_ROOT)/scripts/count_slvt.py
 GP_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl
+# Settings on the flow's command line that a stage reads, hashed with its inputs
+PLACE_SETTINGS = $(PCD_LEVEL_SETTINGS)
 
 $(PCD_BUILD)/stamps/%.hash: FORCE
-	$(call pcd_stamp,$($(shell echo $* | tr a-z- A-Z_)_INPUTS),$(PCD_THREADS) $(PCD_DONT_USE) $(PCD_RTL))
+	$(call pcd_stamp,$($(shell echo $* | tr a-z- A-Z_)_INPUTS),$(strip $(PCD_THREADS) $(PCD_DONT_USE) $(PCD_RTL) $($(shell echo $* | tr a-z- A-Z_)_SETTINGS)))
 
 # Synthesis
 $(PCD_BUILD)/synth.done: $(PCD_BUILD)/stamps/synth.hash
@@ -141,7 +146,7 @@ place-image: $(PCD_BUILD)/place/placed.png
 ORFS_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   DESIGN_CONFIG=$(PCD_ROOT)/flow/backend.mk WORK_HOME=$(PCD_BUILD) \
   DESIGN_NAME=$(PCD_LEVEL) DESIGN_NICKNAME=$(PCD_LEVEL) PCD_ROOT=$(PCD_ROOT) PCD_BUILD=$(PCD_BUILD) PCD_RTL="$(PCD_RTL)" \
-  NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)"
+  NUM_CORES=$(PCD_THREADS) DONT_USE_CELLS="$(PCD_DONT_USE)" $(PCD_LEVEL_SETTINGS)
 
 CTS_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/pre_cts.tcl $(PCD_ROOT)/flow/post_cts.tcl \
   $(PCD_ROOT)/flow/clock_channels.tcl $(PCD_ROOT)/flow/sram_clock.tcl $(PCD_ROOT)/flow/clock_sinks.tcl \
