@@ -16,6 +16,9 @@ PCD_CHECKS ?= $(PCD_ROOT)/build/$(PCD_LEVEL)/checks
 # Let the legalizer move a cell up to 59 um across and 54 um up or down: the resizer put a long-wire
 # buffer 9 um inside bank 1 on the first full pass, beyond the default 27 um window.
 PCD_LEVEL_SETTINGS = DETAIL_PLACEMENT_ARGS="-max_displacement {1100 200}"
+# Start and end every chain near its port on the west edge (flow/scan_stitch.tcl, flow/scan_reorder.tcl)
+export PCD_SCAN_ORDER = port
+PCD_SCAN_SETTINGS = PCD_SCAN_ORDER=$(PCD_SCAN_ORDER)
 else
 $(error PCD_LEVEL must be pcd_top or pcd_top_x32, not $(PCD_LEVEL))
 endif
@@ -58,7 +61,9 @@ FLOORPLAN_INPUTS = $(PCD_ROOT)/flow/floorplan.py $(PCD_ROOT)/flow/pins.tcl $(PCD
 PLACE_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl $(PCD_ROOT)/flow/supply_connect.tcl $(PCD_ROOT)/flow/place_report.tcl $(PCD_ROOT)/flow/vt_swap.tcl $(PCD_ROOT)/scripts/count_slvt.py
 GP_INPUTS = $(PCD_ROOT)/flow/scan_stitch.tcl
 # Settings on the flow's command line that a stage reads, hashed with its inputs
-PLACE_SETTINGS = $(PCD_LEVEL_SETTINGS)
+PLACE_SETTINGS = $(PCD_LEVEL_SETTINGS) $(PCD_SCAN_SETTINGS)
+GP_SETTINGS = $(PCD_SCAN_SETTINGS)
+CTS_SETTINGS = $(PCD_SCAN_SETTINGS)
 
 $(PCD_BUILD)/stamps/%.hash: FORCE
 	$(call pcd_stamp,$($(shell echo $* | tr a-z- A-Z_)_INPUTS),$(strip $(PCD_THREADS) $(PCD_DONT_USE) $(PCD_RTL) $($(shell echo $* | tr a-z- A-Z_)_SETTINGS)))

@@ -1,11 +1,4 @@
 # Scan chain reorder on the built clock tree
-#
-# The chains are stitched at global placement, before any clock tree exists, so a link can run
-# from a flop on an early leaf to one on a late leaf and need hold buffers. Each chain keeps its
-# flops and ports, and its flops are put in order of falling clock arrival: leaf by leaf from the
-# latest leaf to the earliest, in their stitched order within a leaf. Every link then joins flops
-# of one leaf or runs from a later to an earlier leaf. A synchronizer's
-# second stage stays right behind its first, so that no chain ends on a first stage.
 
 set block [ord::get_db_block]
 set chains 16
@@ -49,8 +42,76 @@ proc pcd_port_buffer {bterm} {
   error "scan_reorder: [$bterm getName] has no port buffer"
 }
 
+# Sort a chain in runs of bounded extent, cut where few joins rise to a later leaf
+# The first and last units stay in place, so that the chain still starts and ends next to its ports.
+proc pcd_sort_runs {units reach longest} {
+  if {[llength $units] < 4} {
+    return $units
+  }
+  set inner [lrange $units 1 end-1]
+  set count [llength $inner]
+  set points [lmap unit $inner {[lindex $unit 2 0 0] getLocation}]
+
+  # Find the cheapest cuts, one rising join costing more than any extent
+  set cost(0) 0.0
+  set low(0) 0.0
+  for {set end 1} {$end <= $count} {incr end} {
+    set high -1e30
+    set low_run 1e30
+    lassign [lindex $points [expr {$end - 1}]] x0 y0
+    set x1 $x0
+    set y1 $y0
+    for {set start [expr {$end - 1}]} {$start >= 0 && $start >= $end - $longest} {incr start -1} {
+      set arrival [lindex $inner $start 0]
+      lassign [lindex $points $start] x y
+      set high [expr {max($high, $arrival)}]
+      set low_run [expr {min($low_run, $arrival)}]
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+      set extent [expr {$x1 - $x0 + $y1 - $y0}]
+      if {$start < $end - 1 && $extent > $reach} break
+      set total [expr {$cost($start) + 1e-9 * $extent}]
+      if {$start > 0 && $high > $low($start)} {
+        set total [expr {$total + 1.0}]
+      }
+      if {![info exists cost($end)] || $total < $cost($end)} {
+        set cost($end) $total
+        set from($end) $start
+        set low($end) $low_run
+      }
+    }
+  }
+
+  # Sort each run as the stripe order sorts a whole chain
+  set runs {}
+  for {set end $count} {$end > 0} {set end $from($end)} {
+    set runs [linsert $runs 0 [lrange $inner $from($end) [expr {$end - 1}]]]
+  }
+  set order [list [lindex $units 0]]
+  foreach run $runs {
+    set run [lsort -index 1 $run]
+    lappend order {*}[lsort -real -decreasing -index 0 $run]
+  }
+  lappend order [lindex $units end]
+  return $order
+}
+
+# Choose the order: whole chains by default, or runs of the chains stitched from their ports
+set scan_order stripe
+if {[info exists ::env(PCD_SCAN_ORDER)] && $::env(PCD_SCAN_ORDER) ne ""} {
+  set scan_order $::env(PCD_SCAN_ORDER)
+}
+if {$scan_order ni {stripe port}} {
+  error "scan_reorder: PCD_SCAN_ORDER must be stripe or port, not '$scan_order'"
+}
+set run_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set run_units 256
+
 # Trace every chain from its scan_in port
 set scan_buffers {}
+set ::scan_buffers {}
 set members {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -75,6 +136,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Sort each chain by leaf arrival, keeping the stitched order within a leaf
+# The chains are stitched before the tree exists, so a link can run from an early leaf to a late one
+# and need hold buffers. Sorted, every link joins flops of one leaf or runs from a later leaf to an
+# earlier one. Chains stitched from their ports are sorted in runs, so that they keep their way out
+# and back. A synchronizer's second stage stays right behind its first, so that no chain ends on a
+# first stage.
 set links 0
 set same_leaf 0
 set falling 0
@@ -111,8 +177,12 @@ dict for {chain entry} $members {
     lassign [lindex $items 0] first leaf leaf_arrival
     lappend units [list $leaf_arrival $leaf $items]
   }
-  set units [lsort -index 1 $units]
-  set units [lsort -real -decreasing -index 0 $units]
+  if {$scan_order eq "stripe"} {
+    set units [lsort -index 1 $units]
+    set units [lsort -real -decreasing -index 0 $units]
+  } else {
+    set units [pcd_sort_runs $units $run_reach $run_units]
+  }
   set order [concat {*}[lmap unit $units {lindex $unit 2}]]
 
   # Measure the chain before, as a sum of Manhattan link lengths
@@ -157,6 +227,11 @@ dict for {chain entry} $members {
 }
 
 # Remove the buffers of the old links that now drive nothing
+# The trace lists them in the global scan_buffers, which the flow's sourcing inside a procedure hides
+# from this script. The stripe order keeps the local, empty list, so that pcd_top builds as released.
+if {$scan_order eq "port" && [info exists ::scan_buffers]} {
+  set scan_buffers $::scan_buffers
+}
 set removed 0
 set again 1
 set scan_buffers [lsort -unique $scan_buffers]
