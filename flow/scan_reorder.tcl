@@ -234,7 +234,11 @@ if {$scan_order eq "port" && [info exists ::scan_buffers]} {
 }
 set removed 0
 set again 1
-set scan_buffers [lsort -unique $scan_buffers]
+set buffer_by_name [dict create]
+foreach inst $scan_buffers {
+  dict set buffer_by_name [$inst getName] $inst
+}
+set scan_buffers [lmap name [lsort [dict keys $buffer_by_name]] {dict get $buffer_by_name $name}]
 while {$again} {
   set again 0
   set kept {}

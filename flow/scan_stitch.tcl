@@ -298,8 +298,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Remove the tie cells and nets that only served the scan inputs and outputs
+# Take them in name order: an order of object handles follows memory addresses, and the order of
+# removal decides the ids that the port buffers and their nets get below.
+set tie_nets [dict create]
+foreach net $ties {
+  dict set tie_nets [$net getName] $net
+}
 set removed 0
-foreach net [lsort -unique $ties] {
+foreach name [lsort [dict keys $tie_nets]] {
+  set net [dict get $tie_nets $name]
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
