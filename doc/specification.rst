@@ -209,7 +209,8 @@ input stall, and retires results.
 
 Window issue priority is the level-0 list, then the level-1 list, then the
 level-2 scan. A window is issued only when a window buffer and an array
-context are free and the scheduler holds a credit for every result that the
+context are free (with ``EARLY_GATHER``, section *Derivative pcd_top_x32*, only a
+window buffer) and the scheduler holds a credit for every result that the
 window can make: four free entries of the next list for a level-2 or level-1
 window, or one free entry of the 4-entry detection output FIFO for a level-0
 window. Only the input skid buffer and the detection output see back-pressure,
@@ -365,6 +366,17 @@ clock-to-output and not on hold buffers. A synchronizer's second stage stays
 right behind its first, so no chain ends on a first stage. The order of every
 chain is written with the hand-off views.
 
+``pcd_top_x32`` orders its chains by their ports instead (``PCD_SCAN_ORDER`` =
+port), so that no link from or to a scan port is longer than the longest link
+between flops (``flow/scan_links.tcl`` checks this). All 32 scan ports lie
+together on the west edge. At the stitch the 30 ``core_clk`` units nearest
+them become the chain ends, two for each chain, and the other flops are cut
+into 15 wedges around them, each run out and back in lanes up to 8 um wide.
+After the clock tree each chain keeps its two ends, and the rest is put in
+order of falling leaf arrival in runs up to 60 um across, so that a few links
+(124 on the trial tree) run from an earlier to a later leaf and need hold
+repair. ``pcd_top`` keeps the stripe order of its release.
+
 Hold is repaired to 18 ps beyond the 8 ps hold uncertainty of the constraints.
 On the third pass the repairs after the clock tree and after global routing
 left +20.0 ps of worst fast-corner hold slack on estimated wires, the routed
@@ -470,3 +482,105 @@ computed with an estimated 6 mW for each 256x256 bank and 1.5 mW for each
 256x32 bank. The SRAM share of the block's power rests on these and on the
 typical-only view, so it is an estimate too. When the macro is placed in a
 hierarchy, that limit is shared with the levels above, since their drops add.
+
+Derivative ``pcd_top_x32``
+--------------------------
+
+``pcd_top_x32`` is the same detector with 32 lanes, built as a second hard
+macro for 4K at 30 frames/s. It takes one pixel every 3 cycles, 367 Mpixel/s
+at 1.1 GHz. Its ports, clocks, resets, modes, register map, SRAM instances,
+scan chains and every instance path are those of ``pcd_top``, and ``LANES``
+reads 32. Every target of this specification holds for it as for ``pcd_top``.
+
+The top module ``pcd_top_x32`` (``rtl/x32/pcd_top_x32.sv``) is generated from
+``rtl/pcd_top.sv`` by ``scripts/make_top_x32.py``, which renames the module and
+sets the parameters below. Every other file is shared. Only the top file
+differs, so the flow scripts, constraints and checks name the same instances at
+both levels, and ``make_top_x32.py --check`` fails when the generated file is
+not current. The flow selects the level with ``PCD_LEVEL`` (``pcd_top`` or
+``pcd_top_x32``), and each level has its own build folder and its own
+sign-off configuration (``signoff/pcd_top.toml``, ``signoff/pcd_top_x32.toml``).
+
+================  =========  =============  ==================================================
+parameter         pcd_top    pcd_top_x32    selects
+================  =========  =============  ==================================================
+``LANES``         16         32             lanes of the dot-product array, passes per weight
+                                            word (2 or 1), window times and the ``LANES``
+                                            register
+``EARLY_GATHER``  0          1              when a window's gather may start: once a window
+                                            buffer and an array context are free (0), or once
+                                            a window buffer is free, the window then waiting
+                                            for a context before its start (1)
+================  =========  =============  ==================================================
+
+A change that the derivative needs in a shared file is made under a parameter
+whose ``pcd_top`` value gives the released logic. ``scripts/compare_netlist.py``
+compares ``pcd_top``'s synthesized netlist with that of release 1.2 by cell
+type, flop names and text less source attributes. With ``EARLY_GATHER`` = 0
+the two are equal (``runs/pcd_top_netlist_compare.txt``). The parameter selects
+between two ``generate`` branches: written as ``start_ready | EARLY_GATHER``,
+the same logic mapped to 48 more cells in the scheduler.
+
+Throughput at 32 lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The workload runs at 49 permille of level-2 windows positive and 300 permille of
+level-1 windows passing. At 32 lanes its work is 153 x 17 + 30 x 41 + 36 x 81
+= 6,747 cycles per level-2 row, 2.64 cycles per pixel, which leaves 0.36 cycles
+per pixel for all overhead against the requirement of 3. The gather of a window
+takes about 12 cycles from its issue to its first word. With ``EARLY_GATHER`` =
+0 it starts only when a context is free, that is after the older window's
+output word, and a 17-cycle level-2 first layer hides little of it.
+With ``EARLY_GATHER`` = 1 the gather starts as soon as a window buffer is
+released, while both contexts may still be busy. Issues stay at least four
+cycles apart, because the credit reservation is registered. The assertion
+``issues_four_cycles_apart`` in the scheduler checks this in every testbench run.
+
+==========================  =====================  ========================
+workload run                cycles per 1000 pixels  cycles per pixel x lanes
+==========================  =====================  ========================
+``pcd_top`` (16 lanes)      5,411                  86.6
+32 lanes, gather after a    2,965                  94.9
+free context
+``pcd_top_x32``             2,758                  88.3
+==========================  =====================  ========================
+
+The requirement is 96 (3,000 cycles per 1000 pixels at 32 lanes), and
+``pcd_top_x32`` is 8% under it. A third window in flight was therefore not
+added.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The derivative's synthesis (the flow's Yosys step, hierarchy kept, before the
+scan swap) has 64,299 cells and 22,466 um2 of Liberty area, of which 14,667 um2
+are the SRAMs, against the plan's estimate of about 50,000 cells at 32 lanes.
+The floorplan generator counts every flop at its scan size (9,096 flops,
+8,681 um2 of standard cells) and sizes the outline at 46% starting
+utilization, 3:1 with the long side east-west: die 398.844 x 132.948 um, core
+394.524 x 128.520 um, 46.05%.
+
+The derivative's RTL is frozen at the RTL of commit 91b4cc5, which its first
+full pass built (run record *pcd_top_x32, first full pass*); that pass called
+for no RTL change. The synthesis above is the frozen RTL's, and the outline is
+fixed at die 398.844 x 132.948 um (53,025.5 um2) and core 394.524 x 128.520 um
+(50,704.2 um2). The floorplan generator holds it and stops on a synthesis more
+than 2 points of utilization from 46%, and the own floorplan check compares the
+die and core with the frozen values that it holds itself. From the freeze on, a
+change to the derivative's RTL needs a reason from a report, a review finding
+or a failing test, and is named as such in its commit.
+
+The bank row, the channels, the pin edges and the M8 and M9 supply are those of
+``pcd_top`` (section Floorplan), with the spine 133 um wide and the north band
+44.5 um high. The lanes sit at the weight bank's pin face in the west half of
+the spine (x = 158 to 245 um), one group of cells for each lane over the whole
+height of the spine, with the weight register along the bank's pins
+(x = 164 to 192 um), the window register east of the lanes (x = 198 to 245 um)
+and the adder tree between them (x = 183 to 216 um). The timing-driven placer
+chose these places without region constraints: on the trial placement the
+worst setup slack at SS was -26.0 ps before the SLVT swap and -0.9 ps after it
+(40 SLVT cells). The worst path runs from a lane's product register through
+the adder tree's first group sum, 23 cells of logic, and not through the
+operand distribution, so no operand register was replicated. The north band
+over bank 1 and the weight bank stays free for the AHB block, and no array
+logic is placed there.

@@ -14,6 +14,7 @@ ASPECT = 3.0
 # Frozen outlines by level: die and core, width by height in um
 FROZEN = {
     "pcd_top": ((387.504, 129.168), (383.184, 124.74)),
+    "pcd_top_x32": ((398.844, 132.948), (394.524, 128.52)),
 }
 MARGIN = 2.16
 ROW = 0.27
@@ -88,7 +89,7 @@ def snap(value, grid, round_up=False):
 
 def main():
     parser = argparse.ArgumentParser(description="Size the outline and place the SRAMs of a pcd_top level")
-    parser.add_argument("--level", default="pcd_top", choices=["pcd_top", "pcd_top_x32"])
+    parser.add_argument("--level", default="pcd_top", choices=sorted(FROZEN))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
@@ -128,25 +129,23 @@ def main():
         fail(f"expected five {SRAM_WIDE} and two {SRAM_LIST}, found {macros}")
     print(f"floorplan: {cells} standard cells ({flops} scan flops), {cell_area:.0f} um2; SRAMs {macro_area:.0f} um2")
 
-    # A frozen outline was sized once at 46% starting utilization from the frozen RTL's synthesis
-    # (specification, section Floorplan); a later synthesis only has to fit it, and never resizes it.
-    # A level not yet frozen is sized here from its synthesis, 3:1.
-    if args.level in FROZEN:
-        (die_width, die_height), frozen_core = FROZEN[args.level]
-        print(f"floorplan: {args.level} outline frozen")
-    else:
-        core_target = (cell_area + macro_area) / args.utilization
-        # (3h - 2m)(h - 2m) = core_target, solved for the die height h
-        b = -(2 * MARGIN * ASPECT + 2 * MARGIN)
-        c = 4 * MARGIN * MARGIN - core_target
-        die_height = snap((-b + math.sqrt(b * b - 4 * ASPECT * c)) / (2 * ASPECT), SITE)
-        die_width = round(die_height * ASPECT, 6)
-        frozen_core = None
-        print(f"floorplan: {args.level} outline sized from its synthesis")
+    # Size an outline from this synthesis at the starting utilization, 3:1
+    core_target = (cell_area + macro_area) / args.utilization
+    # (3h - 2m)(h - 2m) = core_target, solved for the die height h
+    b = -(2 * MARGIN * ASPECT + 2 * MARGIN)
+    c = 4 * MARGIN * MARGIN - core_target
+    sized_height = snap((-b + math.sqrt(b * b - 4 * ASPECT * c)) / (2 * ASPECT), SITE)
+    print(f"floorplan: this synthesis sizes the die at {sized_height * ASPECT:.3f} x {sized_height:.3f} um")
+
+    # Keep the frozen outline
+    # Each level's outline was sized once this way from its frozen RTL's synthesis (specification,
+    # sections Floorplan and Derivative pcd_top_x32); a later synthesis only has to fit it.
+    (die_width, die_height), frozen_core = FROZEN[args.level]
+    print(f"floorplan: {args.level} outline frozen")
     core_lx = core_ly = MARGIN
     core_ux = round(core_lx + snap(die_width - 2 * MARGIN, SITE), 6)
     core_uy = round(core_ly + snap(die_height - 2 * MARGIN, ROW), 6)
-    if frozen_core and (round(core_ux - core_lx, 3), round(core_uy - core_ly, 3)) != frozen_core:
+    if (round(core_ux - core_lx, 3), round(core_uy - core_ly, 3)) != frozen_core:
         fail(f"core {core_ux - core_lx:.3f} x {core_uy - core_ly:.3f} um differs from the frozen {frozen_core}")
     core_area = (core_ux - core_lx) * (core_uy - core_ly)
     utilization = (cell_area + macro_area) / core_area

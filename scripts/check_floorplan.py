@@ -12,12 +12,12 @@ ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("pcd_top", "pcd_top_x32")
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = (2.99, 3.01)
-# The frozen outline of pcd_top (specification, section Floorplan), held here apart from the generator
-FROZEN_DIE = (387.504, 129.168)
-FROZEN_CORE = (2.160, 2.160, 385.344, 126.900)
-# A level that is not frozen yet follows its generated outline, sized at 46% and 3:1 within 1%
-SIZED_UTILIZATION_PCT = 46.0
-SIZED_ASPECT = (2.97, 3.03)
+# Frozen outlines by level (specification, sections Floorplan and Derivative pcd_top_x32), held here
+# apart from the generator: die width and height, core corners, in um
+FROZEN = {
+    "pcd_top": ((387.504, 129.168), (2.160, 2.160, 385.344, 126.900)),
+    "pcd_top_x32": ((398.844, 132.948), (2.160, 2.160, 396.684, 130.680)),
+}
 TOP_LAYER = "M7"
 SITE = 0.054
 PIN_TRACK = 0.048
@@ -109,7 +109,8 @@ def is_scan_tie(inst):
     return False
 
 
-def check_outline(block, outline):
+def check_outline(block, outline, level):
+    frozen_die, frozen_core = FROZEN[level]
     die = block.getDieArea()
     width, height = microns(block, die.dx()), microns(block, die.dy())
     aspect = width / height
@@ -118,39 +119,17 @@ def check_outline(block, outline):
         fail(f"die aspect {aspect:.4f} is not 3:1")
     if width <= height:
         fail("the long side does not run east-west")
-    if abs(width - FROZEN_DIE[0]) > 0.0005 or abs(height - FROZEN_DIE[1]) > 0.0005:
+    if abs(width - frozen_die[0]) > 0.0005 or abs(height - frozen_die[1]) > 0.0005:
         fail(f"die {width:.3f} x {height:.3f} um ({width * height:.0f} um2) differs from the frozen "
-             f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+             f"{frozen_die[0]:.3f} x {frozen_die[1]:.3f} um")
     core = block.getCoreArea()
     found = tuple(round(microns(block, v), 3) for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
     say(f"core {found}")
-    if any(abs(a - b) > 0.0005 for a, b in zip(found, FROZEN_CORE)):
-        fail(f"core {found} differs from the frozen {FROZEN_CORE}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(found, frozen_core)):
+        fail(f"core {found} differs from the frozen {frozen_core}")
     planned = outline.get("DIE_AREA", "").split()
     if len(planned) != 4 or abs(float(planned[2]) - width) > 0.01 or abs(float(planned[3]) - height) > 0.01:
         fail(f"die {width:.3f} x {height:.3f} differs from the generated outline {planned}")
-
-
-def check_sized_outline(block, outline, level):
-    die = block.getDieArea()
-    width, height = microns(block, die.dx()), microns(block, die.dy())
-    aspect = width / height
-    say(f"{level} has no frozen outline yet, so it is held to its generated outline")
-    say(f"die {width:.3f} x {height:.3f} um, aspect {aspect:.4f} (allowed {SIZED_ASPECT[0]} to {SIZED_ASPECT[1]})")
-    if not SIZED_ASPECT[0] <= aspect <= SIZED_ASPECT[1]:
-        fail(f"die aspect {aspect:.4f} is not 3:1 within 1%")
-    if width <= height:
-        fail("the long side does not run east-west")
-    planned = outline.get("DIE_AREA", "").split()
-    if len(planned) != 4 or any(abs(float(a) - microns(block, b)) > 0.0005
-                                for a, b in zip(planned, (die.xMin(), die.yMin(), die.xMax(), die.yMax()))):
-        fail(f"die {width:.3f} x {height:.3f} differs from the generated outline {planned}")
-    core = block.getCoreArea()
-    found = tuple(round(microns(block, v), 3) for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
-    planned = outline.get("CORE_AREA", "").split()
-    say(f"core {found}, generated {tuple(planned)}")
-    if len(planned) != 4 or any(abs(float(a) - b) > 0.0005 for a, b in zip(planned, found)):
-        fail(f"core {found} differs from the generated outline {planned}")
 
 
 def check_utilization(odb, start_path, placed, target_pct):
@@ -403,7 +382,7 @@ def check_scan(block, plain_patterns, chains, swaps):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets")
     parser.add_argument("--level", default="pcd_top", choices=LEVELS,
-                        help="pcd_top is held to its frozen outline, a later level to its generated one")
+                        help="the level, whose frozen outline the check holds")
     parser.add_argument("--odb", help="placed database (default the level's final database)")
     parser.add_argument("--floorplan-odb", help="database after the scan swap, before taps "
                                                 "(default the level's 2_1_floorplan.odb)")
@@ -444,13 +423,7 @@ def main():
         die = block.getDieArea()
         say("injecting a fault: die 5% lower")
         block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + int(0.95 * die.dy())))
-    if args.level == "pcd_top":
-        check_outline(block, outline)
-    else:
-        check_sized_outline(block, outline, args.level)
-        if abs(target_pct - SIZED_UTILIZATION_PCT) > 1e-6:
-            fail(f"the outline was generated for {target_pct:g}%, not {SIZED_UTILIZATION_PCT:g}%")
-        target_pct = SIZED_UTILIZATION_PCT
+    check_outline(block, outline, args.level)
     say("utilization")
     check_utilization(odb, args.floorplan_odb, block, target_pct)
     say("SRAM placement")
