@@ -152,3 +152,39 @@ Second round
      - serious
      - Parts are placed by address. A write to part 7 commits only when parts 0 to 6 of the same word have been written, else it ends with ERROR. The record is cleared by a commit and by either reset.
      - Runs ``ahb_reset`` (reset during a weight load, reload from part 0) and ``protocol`` (part 7 alone, interleaved words, parts in any order).
+
+Derivative ``pcd_top_x32``
+--------------------------
+
+The derivative's plan (specification, section *Derivative pcd_top_x32*) was
+reviewed in the same way before its work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The throughput budget counted the workload's extra positives (49 and 300 permille, not 40 and 250) as overhead. At 32 lanes its work is 2.64 cycles per pixel against 3, and the scheduler starts a window's gather only after the older context has issued its output word, about 12 cycles before the window's first word, which a 17-cycle level-2 first layer no longer hides. The projection was about 3,050 cycles per 1000 pixels, over the bar of 3,000.
+     - serious
+     - The budget is stated at the workload's rates. With ``EARLY_GATHER`` the gather starts once a window buffer is free, and issues stay at least four cycles apart for the registered credit reservation. A third window in flight only if the rate still misses.
+     - Run ``workload`` at 32 lanes: 2,965 cycles per 1000 pixels before the change and 2,758 after (``pixel_interval_lanes`` 94.9 and 88.3 against 96; ``runs/runs.csv``). Assertion ``issues_four_cycles_apart`` in every run, seen to fail in 11 of 12 runs on a scratch copy whose issues come three cycles apart. No third window was added.
+   * - D2
+     - Operand replication, tree rebalancing or a scheduler change in a shared file changes ``pcd_top`` too, which closed at +9.7 ps setup and +6.3 ps hold.
+     - serious
+     - Each derivative change sits under an elaboration parameter whose ``pcd_top`` value gives the released logic, and ``pcd_top``'s synthesized netlist is compared with release 1.2's after each change.
+     - ``scripts/compare_netlist.py``: ``pcd_top`` with ``EARLY_GATHER`` = 0 has the same cells by type, flop names and text less source attributes as release 1.2 (``runs/pcd_top_netlist_compare.txt``); the first form of the change (``start_ready | EARLY_GATHER``) failed it with 48 more cells in the scheduler and was replaced. ``pcd_top``'s bench (12 runs), coverage (99.24% and 98.38%) and mutants (29 of 30, 20 of 20) are unchanged.
+   * - D3
+     - 22,500 um2 over 0.46 counts flops at their non-scan size. The floorplan generator counts scan flops, so an outline of 392 x 131 um gives about 47.7% starting utilization, outside the own floorplan check's band.
+     - serious
+     - The floorplan generator derives the outline from the derivative's own synthesis at RTL freeze.
+     - The generator gave 398.844 x 132.948 um at 46.05% for the first pass's synthesis (64,299 cells, 9,096 scan flops). At the derivative's RTL freeze (RTL of commit 91b4cc5) that outline was fixed, and the own floorplan check holds it: PASS on the first full pass's final database, FAIL with the die made 5% lower (run record *pcd_top_x32, first full pass*).
+   * - D4
+     - A ceiling of 130,000 cells (twice the measured 64,732) would let the size check pass up to about four times the planned 50,000 cells at 32 lanes.
+     - serious
+     - The ceiling is 100,000 cells, twice the planned size, as for ``pcd_top``.
+     - Sign-off ``size`` check on the derivative's netlists (run record *pcd_top_x32, first full pass*).

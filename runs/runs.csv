@@ -42,3 +42,11 @@ pcd_top-netlist-early-gather-or,pcd_top with EARLY_GATHER = 0 written as (start_
 pcd_top-netlist-early-gather-generate,pcd_top with EARLY_GATHER = 0 in a generate branch,synthesis compared with release 1.2: same cells by type and flop names and same text less source attributes (runs/pcd_top_netlist_compare.txt),not run,not run,not run,not run,not run,21181
 x32-trial-placement,pcd_top_x32 with EARLY_GATHER as (start_ready | EARLY_GATHER) (function as commit 91b4cc5; 64301 cells at synthesis),placement at SS with scan flops and OCV (before SLVT swap),-0.0260,-0.1033,-0.0120,not run,not run,8782
 x32-trial-placement,pcd_top_x32 with EARLY_GATHER as (start_ready | EARLY_GATHER),placement after repair and SLVT swap (40 SLVT cells; 0.06%),-0.0009,-0.0009,-0.0119,M6 worst gcell 123.5% (estimate from guides),not run,8783
+x32-first-pass,pcd_top_x32 RTL of commit 91b4cc5 (flow of commit 304d67a; stripe chain order),placement after repair and SLVT swap (31 SLVT cells),-0.0036,-0.0058,-0.0118,not run,not run,8782
+x32-first-pass,pcd_top_x32 RTL of commit 91b4cc5 (flow of commit 304d67a),clock tree after repair (3678 hold buffers),-0.0065,-0.0092,0.0180,not run,not run,
+x32-first-pass,pcd_top_x32 RTL of commit 91b4cc5 (flow of commit 304d67a),global route (667012 um; 87 hold buffers),-0.0315,-0.2642,not read,0,not run,
+x32-port-order-trial,pcd_top_x32 RTL of commit 91b4cc5 (flow of commit 593960e; PCD_SCAN_ORDER=port; 4 threads),placement after repair and SLVT swap,-0.0047,-0.0121,-0.0118,not run,not run,8766
+x32-port-order-trial,pcd_top_x32 (flow of commit 593960e; PCD_SCAN_ORDER=port),clock tree after repair (4256 hold buffers; scan_links PASS 136.6 um),-0.0114,-0.0262,0.0180,not run,not run,
+x32-port-order-trial,pcd_top_x32 (flow of commit 593960e; PCD_SCAN_ORDER=port),global route (648984 um; 100 hold buffers),-0.0389,-0.2422,not read,0,not run,
+x32-first-pass,pcd_top_x32 RTL of commit 91b4cc5 (flow of commit 304d67a),detailed route (flow's extraction; before the ECO),-0.0416,not read,0.0045,0,0 router markers,
+x32-first-pass,pcd_top_x32 RTL of commit 91b4cc5 (flow of commit 304d67a),sign-off (func SS setup; shift FF hold): SIGNOFF FAIL 25 passed; rtl and slack failed,0.0081,0.0,-0.0196,0,0 DRC; 0 router markers,9346

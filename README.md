@@ -7,7 +7,10 @@ every 8x8 window of the coarsest level with a small network and refines each
 positive through the finer levels. Level-0 positives leave as 64-bit detection
 records on an AXI4-Stream port. Weights, thresholds and shifts are written over
 AHB-Lite on their own clock. The block holds about 54,000 standard cells and
-seven SRAMs (five fakeram7_256x256, two fakeram7_256x32).
+seven SRAMs (five fakeram7_256x256, two fakeram7_256x32), and has 16 lanes.
+`pcd_top_x32` is the same block with 32 lanes for 4K at 30 frames/s, a second
+hard macro built from the same sources (section *pcd_top_x32*); it is not
+signed off yet.
 
 ![pcd_top, final layout of the release 1.2 second pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
 
@@ -27,7 +30,7 @@ is replaced by this one.
 SIGNOFF PASS with 27 checks passed (lock, frozen, antenna, rebuilt, levels,
 faults and record not applicable; the clone had no lock beside it), and `signoff run --release` on the same
 database ended in SIGNOFF PASS with 28 checks passed (`record` within its bars, 21 of 21 items). `signoff lock` in the checkout: LOCK PASS.
-`signoff/pending` is empty. All six own checks pass. `make views` wrote the
+`signoff/pending` was empty at the release commit. All six own checks pass. `make views` wrote the
 nine hand-off views (PASS, 341 s) and `make views-readback` read them back
 with no structural fault (179 s).
 
@@ -82,6 +85,59 @@ and 7dfa815, write once the registers that synthesis merged, on the report of
 the sign-off RTL comparison. The synthesis of this release has 53,965
 standard cells and 7 SRAMs. The outline is the frozen one, 387.504 x
 129.168 um.
+
+## pcd_top_x32
+
+`pcd_top_x32` is the 32-lane derivative for 4K at 30 frames/s: one pixel every
+3 cycles at 1.1 GHz. Its ports, clocks, modes, registers, SRAM instances,
+scan chains and instance paths are those of `pcd_top`, and every target of
+`pcd_top` holds for it too. Its top, `rtl/x32/pcd_top_x32.sv`, is generated from
+`rtl/pcd_top.sv` (`LANES` = 32, `EARLY_GATHER` = 1); every other source is
+shared, and `pcd_top` builds exactly as released with the same files
+(`runs/pcd_top_netlist_compare.txt`). Its sign-off configuration is
+`signoff/pcd_top_x32.toml`, its design file `designs/pcd_top_x32.json`, and its
+build folder `build/pcd_top_x32/`. The specification's section *Derivative
+pcd_top_x32* describes it.
+
+**Not signed off.** Its first full pass (run record *pcd_top_x32, first full
+pass*; RTL of commit 91b4cc5, flow of commit 304d67a, stripe chain order) ran
+from synthesis to the GDS and ended in SIGNOFF FAIL with 25 checks passed and
+two failed, each now a row in `signoff/pending`:
+
+- `slack`: shift-mode hold from `scan_en` to the scan enable of one flop,
+  -16.1, -19.4 and -19.6 ps at SS, TT and FF. The flow repairs hold only under
+  the functional constraints, which cut `scan_en`'s hold.
+- `rtl`: 38 adder-tree registers do not pair by name, because synthesis maps
+  the 8-entry array `group_sum` to two 72-bit words at 32 lanes; `equiv`,
+  `gatesim` and the own lockstep check pass.
+
+The own checks gave 6 passed and 1 failed: `scan_links` fails on stripe order
+(468.0 um port link against 156.3 um between flops). The port order that fixes
+it is set for the derivative's next pass and passed on a trial to global route.
+
+The RTL is frozen at the RTL of commit 91b4cc5 (64,299 cells and 22,466 um2 at
+synthesis), and the outline is fixed at 398.844 x 132.948 um (53,025.5 um2),
+held by the floorplan generator and the own floorplan check.
+
+| target | limit | `pcd_top_x32`, first full pass | from |
+|---|---|---|---|
+| core_clk setup, functional mode (SS, TT, FF) | 0 ps | +8.1, +156.0, +199.5 ps (190 setup Vt swaps by the ECO, from -41.6 ps) | signoff slack |
+| hold, functional mode (SS, TT, FF) | 0 ps | +32.9, +20.2, +10.1 ps | signoff slack |
+| hold, shift mode (SS, TT, FF) | 0 ps | -16.1, -19.4, -19.6 ps, one endpoint (open) | signoff slack |
+| throughput, cycles per pixel x lanes | at most 96 | 88.3 (2,758 cycles per 1000 pixels; 94.9 before the early gather) | bench `test=workload` |
+| lanes | 32 | 32 | signoff goals |
+| clock tree | port registers within 5% or 30 ps | latency 382 ps, skew 80.9 ps, port skew 49 ps (shift), clock slew 19.6 ps | signoff clocks |
+| slew | 0.32 ns | 0.269 ns worst at SS | signoff electrical |
+| standard cells | about 50,000 | 64,292 at synthesis, 69,802 placed | signoff size and placement |
+| outline | 3:1, long side east-west, 46% | 398.844 x 132.948 um, aspect 3.000, 46.05% | signoff goals, own floorplan check |
+| SLVT share | at most 25% | 164 cells, 0.23% | own SLVT count |
+| static IR drop | 2.5% per rail | 1.41% | signoff ir |
+| power, workload | none set | 85.1 mW, of which 55.0 mW the SRAMs (estimate) | signoff power |
+| DRC, LVS | clean | 0 DRC violations, LVS pass | signoff drc, lvs |
+| coverage, mutants | 90%; signoff's bars | 99.75% lines, 99.28% branches; 29 of 30 and 20 of 20 | signoff coverage, mutants |
+| scan port links | no longer than the longest flop link | 468.0 um against 156.3 um (open; port order passes on a trial) | own scan_links |
+
+The final layout is in `runs/pcd_top_x32_final.png`.
 
 ## Targets and results
 
@@ -140,8 +196,8 @@ input hold at FF and the SRAM share of power are therefore estimates
 
 | command | what it does |
 |---|---|
-| `make test` | the CI steps: `signoff` on lock, design, bench, coverage and mutants and the model, four-state and gather latency checks, in the background; the flow through global placement with its constraint checks; detailed placement; then `signoff --early`, the floorplan check and the SLVT swap side by side |
-| `make` or `make signoff` | the whole flow from a clean checkout to the GDS, then `signoff run signoff/pcd_top.toml --record` and the project's own checks |
+| `make test` | the CI steps: for `pcd_top`, `signoff` on lock, design, bench, coverage and mutants and the model, four-state and gather latency checks, in the background; the flow through global placement with its constraint checks; detailed placement; then `signoff --early`, the floorplan check and the SLVT swap side by side. For `pcd_top_x32`, in the background: `scripts/make_top_x32.py --check`, `signoff` on lock, design, bench and mutants, the four-state and gather latency checks, synthesis and `signoff --early` on the synthesized netlist |
+| `make` or `make signoff` | for `pcd_top` and then `pcd_top_x32`, the whole flow from a clean checkout to the GDS, then `signoff run signoff/LEVEL.toml --record` and the project's own checks; `make signoff-level PCD_LEVEL=LEVEL` does one level |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF (each written in a session of its own, from the SDC without driving cells), netlist, SPEF, the SDC of each mode and the scan chain order |
 | `make views-readback` | reads the views back: LEF outline, pin edges and layers, supply pins, the M1 to M7 obstruction over the whole outline with openings only at the pins, and the Liberty checks and delays of 11 ports against the block's own timing at SS and FF |
 | `make checks` | the project's own checks on the final layout (below) |
@@ -149,9 +205,13 @@ input hold at FF and the SRAM share of power are therefore estimates
 | `make final-image`, `make place-image` | the layout picture: banks, standard cells by unit group, pins |
 | `make function` | the testbench on the RTL through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each redone when the content of its inputs changes; every stage keeps its database in `build/flow/results/` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each redone when the content of its inputs changes; every stage keeps its database in `build/flow/results/` (`pcd_top`) or `build/pcd_top_x32/flow/results/` (`PCD_LEVEL=pcd_top_x32`) |
 | `make check-floorplan` | holds the placed design to the floorplan, pin and scan targets |
 
+Every flow target takes the level as `PCD_LEVEL` (`pcd_top`, the default, or
+`pcd_top_x32`), and so do `make function`, `mutants`, `coverage` and `checks`.
+`rtl/x32/pcd_top_x32.sv` is generated from `rtl/pcd_top.sv` by
+`scripts/make_top_x32.py`: run it after every change to `rtl/pcd_top.sv`.
 Stages up to placement read `flow/config.mk`; the clock tree and later stages
 read `flow/backend.mk` as well, so that changing them reruns only those
 stages. Synthesis runs the stock script through `flow/synth.tcl`, which keeps
@@ -183,8 +243,9 @@ committed.
 ## The project's own checks
 
 Beside `signoff`, these scripts run in `make signoff` (through
-`scripts/own_checks.sh`, which prints "N passed, M failed"), and each was seen
-to fail once on a bad input.
+`scripts/own_checks.sh LEVEL`, which prints "N passed, M failed"), and each was seen
+to fail once on a bad input. Each takes `--level pcd_top_x32` for the derivative;
+the commands below are those of `pcd_top`.
 
 | check | command | bad input |
 |---|---|---|
@@ -193,7 +254,14 @@ to fail once on a bad input.
 | four-state simulation in Icarus: no control output unknown after either reset, both orders | `python3 scripts/four_state.py` | `--inject` removes the reset of `det_tvalid`'s register (or `CTRL.EN`) and fails |
 | gather latency from bank address register to window register, with the window data compared to the row store | `python3 scripts/gather_latency.py` | `--inject` adds a register stage in the window register and fails at 5 cycles |
 | SLVT share of standard cells | `python3 scripts/count_slvt.py DB` | `--inject` swaps a third of the logic to SLVT in memory and fails at 33% |
+| scan port links of `pcd_top_x32`: no link from or to a scan port longer than the longest link between flops | `PCD_ODB=DB openroad -exit -no_splash flow/scan_links.tcl` | release 1.2's final database of `pcd_top` fails (port link 438.0 um against 118.0 um) |
 | outline, starting utilization, pin sides, macro places and orientations, chains, flops LVT unless the hold ECO's swap list names them | `make check-floorplan`, or `scripts/check_floorplan.py` on the final database with `--eco-swaps build/flow/eco/eco_swaps.txt` | `--inject orientation` and `--inject keepout` fail; an empty swap list fails on the first release 1.2 pass's RVT flop `l0_push_entry[30]`; that pass's final database fails on its die (387.342 x 129.114 um) and core against the frozen outline held in the check |
+
+`scripts/compare_netlist.py REFERENCE.v CANDIDATE.v` compares two synthesized
+netlists by cell type, flop names and the text less source attributes. It is
+run by hand after each change to a shared RTL file, against the synthesis of
+release 1.2 built from tag `v1.2.1`, and its result is committed
+(`runs/pcd_top_netlist_compare.txt`). A copy with one flop's cell changed fails it.
 
 The four-state and gather latency checks also run in CI. Their guides are in
 `tb/four_state/` and `tb/gather/`. The scan shift check's rule that no chain
@@ -219,6 +287,32 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 
 ## Open items and known weaknesses
 
+- `pcd_top` has not been rebuilt or signed off from the commits that add
+  `pcd_top_x32`. Its synthesis is unchanged (`runs/pcd_top_netlist_compare.txt`),
+  and its synthesis and floorplan databases from commit 593960e equal release
+  1.2's, but the scan stitch now removes tie nets in name order (commit
+  a449ae7), so its global placement and later stages differ from the release,
+  and the floorplan generator and stage settings changed too. It needs a full
+  pass and sign-off from the same commit as the derivative.
+- `pcd_top_x32` is not signed off: shift-mode hold from `scan_en` (-19.6 ps at
+  FF, one endpoint), the `rtl` check's 38 unpaired adder-tree registers, and
+  the own `scan_links` check on stripe order (section *pcd_top_x32*,
+  `signoff/pending`). Its port chain order has been run only to global route.
+- `signoff --early` on `pcd_top_x32`'s synthesized netlist judges whether
+  exceptions match a path although its help says it does not with chains
+  unstitched, and fails `set_max_delay -to scan_out[*]`. It stands as a
+  `tool:` row (`early/pcd_top_x32:exceptions:paths`); `pcd_top`'s early run on
+  its placed, stitched database judges the same constraints file in CI.
+- `pcd_top_x32`'s floorplan uses no placement regions: the lanes, weight
+  register, window register and adder tree were placed in the spine by the
+  timing-driven placer, within the trial's 45 ps at placement, and the north
+  band over bank 1 and the weight bank holds no array logic. Lane-group
+  regions and operand registers per lane group were not tried.
+- The chain reorder's removal of old-link buffers never ran in `pcd_top`'s
+  flow (it is sourced inside a procedure and read an empty list): release
+  1.2's final database holds 33 buffers that drive nothing. It is fixed only
+  under the derivative's port order, so that `pcd_top` builds as released.
+
 - Margins: hold at FF ends at +6.3 ps, at the ECO's 6 ps margin, and setup
   at SS at +9.7 ps. The spread measured between two machines (3.9 ps hold,
   4.2 ps setup) is inside both, but this release has not been rebuilt on
@@ -226,7 +320,7 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 - Scan chain 14's first link runs from its port on the west edge to its
   first flop at x = 344 um. It was the first pass's slew miss and this pass's
   worst setup endpoint at global route (-25.8 ps, closed by the ECO's Vt
-  swaps); a chain reorder that starts each chain near its port was not tried.
+  swaps). A port-aware chain order now exists for `pcd_top_x32` (`PCD_SCAN_ORDER=port`); `pcd_top` keeps its stripe order.
 - Placement runs with the widened `hresetn` exceptions (hold false path and
   `set_max_delay 2500` from `hresetn` to every endpoint), since the scan swap
   after the floorplan loses their `-to` pin; the flow restores them after the
