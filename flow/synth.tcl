@@ -52,7 +52,18 @@ proc dfflibmap {args} {
 # (retire_pointer for table_level). The RTL comparison pairs registers by name.
 proc synth {args} {
   yosys setattr -set fsm_encoding {"none"} w:stream_state
-  yosys synth -nordff {*}$args
+  if {$::env(DESIGN_NAME) ne "pcd_top_x32" || $args ne {-run :fine}} {
+    yosys synth -nordff {*}$args
+    return
+  }
+
+  # Map the adder tree's group sums to registers before the memory passes widen them
+  # At 32 lanes opt_mem_widen made the 8 entries two 72-bit words, whose registers the RTL comparison
+  # can't pair by name. pcd_top's 4 entries keep their names, and its synthesis stays as released.
+  yosys synth -nordff -run :coarse
+  yosys memory_collect pcd_adder_tree*/group_sum
+  yosys memory_map pcd_adder_tree*/group_sum
+  yosys synth -nordff -run coarse:fine
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl

@@ -120,9 +120,21 @@ RTL check: at 32 lanes synthesis maps the adder tree's unpacked array
 ``group_sum[0][0..71]`` and ``group_sum[1][0..71]``, so the registers of
 entries 1 to 7 do not pair by name (``pcd_top``'s 4 entries keep their names).
 ``equiv`` and ``gatesim`` pass, and the own ``rtl_lockstep`` passes on the
-final netlist. The fix is a synthesis setting that keeps the array as
-registers, or an RTL change after the freeze with this report as its reason.
-Not done in this pass.
+final netlist. The synthesis log of a small run on the adder tree alone shows
+the cause::
+
+    Widening base width of memory group_sum in module pcd_adder_tree by factor 4.
+    Mapping memory \group_sum in module \pcd_adder_tree:
+      created 2 $dff cells and 0 static cells of width 72.
+
+After this pass, ``flow/synth.tcl`` maps ``group_sum`` to registers before the
+memory passes, for ``pcd_top_x32`` only. The derivative's synthesis then names
+``group_sum[0..7][0..17]`` (64,240 cells, 22,476.8 um2, inside the frozen
+outline at 46.07%), and ``signoff run --only rtl`` on its floorplan database
+passes, 7 of 7 items (2 of 28,749 compare points rest on 20,000 random
+cycles). The same mapping for ``pcd_top`` changed its synthesis (21,192.6 against
+21,181.2 um2), so ``pcd_top`` keeps the stock order, and its synthesis equals
+release 1.2's again with the level-bound setting. No RTL change was needed.
 
 Other sign-off figures: skew 80.9 ps, latency 382 ps at SS, port skew 49 ps
 (shift), clock slew 19.6 ps, worst data slew 0.269 ns at SS, static IR drop

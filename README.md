@@ -109,7 +109,9 @@ two failed, each now a row in `signoff/pending`:
   the functional constraints, which cut `scan_en`'s hold.
 - `rtl`: 38 adder-tree registers do not pair by name, because synthesis maps
   the 8-entry array `group_sum` to two 72-bit words at 32 lanes; `equiv`,
-  `gatesim` and the own lockstep check pass.
+  `gatesim` and the own lockstep check pass. `flow/synth.tcl` now maps the
+  array to registers for `pcd_top_x32`, and the check passes on that
+  synthesis's floorplan database.
 
 The own checks gave 6 passed and 1 failed: `scan_links` fails on stripe order
 (468.0 um port link against 156.3 um between flops). The port order that fixes
