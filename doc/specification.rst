@@ -560,6 +560,13 @@ The floorplan generator counts every flop at its scan size (9,096 flops,
 utilization, 3:1 with the long side east-west: die 398.844 x 132.948 um, core
 394.524 x 128.520 um, 46.05%.
 
+Synthesis of the derivative maps the adder tree's ``group_sum`` array to
+registers before Yosys's memory passes (``flow/synth.tcl``). Left to them, its
+8 entries of 18 bits became two 72-bit words, whose registers the sign-off RTL
+comparison cannot pair by name. ``pcd_top``'s 4 entries keep their names, and
+its synthesis is left as released. With the mapping the synthesis has 64,240
+cells and 22,476.8 um2, 46.07% in the frozen outline.
+
 The derivative's RTL is frozen at the RTL of commit 91b4cc5, which its first
 full pass built (run record *pcd_top_x32, first full pass*); that pass called
 for no RTL change. The synthesis above is the frozen RTL's, and the outline is
