@@ -12,9 +12,12 @@ synthesis. Its behaviour at the ports and registers is given in *Pyramid
 cascade detector: interface*, and its design in *Pyramid cascade detector:
 specification*.
 
-Every figure measured on the layout is from the release 1.2 second pass (run
-record *Release 1.2, second pass*) and is kept in the two tables under Results of the
-last pass, which each new pass replaces. That pass ended in SIGNOFF PASS.
+A second macro, ``pcd_top_x32``, is the same detector with 32 lanes for 4K at
+30 frames/s (section The derivative pcd_top_x32). Every figure measured on
+the layouts is from the release 2.0 pass (run record *Release 2.0 pass*),
+which built both macros from one commit and ended in SIGNOFF PASS for each,
+and is kept in the two tables under Results of the last pass, which each new
+pass replaces.
 
 Placing the block
 -----------------
@@ -201,7 +204,7 @@ the clock domains.
 ======  ============================================================  ============  ===============
 chains  flops                                                         clock         ports timed on
 ======  ============================================================  ============  ===============
-0-14    ``core_clk`` registers, one vertical stripe of the die each   ``core_clk``  ``core_clk``
+0-14    ``core_clk`` registers, one wedge of the core each            ``core_clk``  ``core_clk``
 15      ``hclk`` registers                                            ``hclk``      ``hclk``
 ======  ============================================================  ============  ===============
 
@@ -240,9 +243,15 @@ inversions between ``scan_in[i]`` and the flop's scan input. ``make views``
 writes it by tracing the view netlist and shifting every chain in simulation,
 so the file always matches the netlist beside it.
 
-The chains are put in order of falling clock arrival after the clock tree is
-built (*Pyramid cascade detector: specification*, section Test), so the order
-within a chain follows the clock tree and not the placement stripes.
+The chains are stitched in port order at global placement: the flops nearest
+the scan ports on the west edge become each chain's two ends, and the rest of
+the ``core_clk`` flops are cut into 15 wedges around them, one a chain, so
+that no link from or to a scan port is longer than the longest link between
+two flops. After the clock tree is built each chain keeps its two ends and the
+rest is put in order of falling clock arrival (*Pyramid cascade detector:
+specification*, section Test), so the order within a chain follows the clock
+tree. Up to release 1.2 each chain of ``pcd_top`` was one vertical stripe of
+the core, with port links of up to 340 um. Both macros use port order.
 
 Power and threshold voltages
 ----------------------------
@@ -259,6 +268,115 @@ stays LVT. RVT is used where slack allows, for leakage. SLVT is placed only by
 the slack-driven swap after repair and by the ECO on the routed wires, and is
 held to 25% of the standard-cell instances, with fill, taps and decaps left
 out. The counts are in Results of the last pass.
+
+The derivative pcd_top_x32
+--------------------------
+
+``pcd_top_x32`` is the same detector with 32 lanes, delivered as a second
+hard macro from the same sources (*Pyramid cascade detector: specification*,
+section Derivative pcd_top_x32). The SoC carries one of the two. Every
+section of this guide above holds for both, with the figures of each macro
+in Results of the last pass.
+
+Which macro for which frame rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 4K frame enters as seven 640-pixel stripes of 2,160 rows, 9,676,800 pixels
+with the stripes' overlap. The testbench's workload (``+test=workload``, with
+49 permille of level-2 windows positive and 300 permille of level-1 windows
+passing) measures the ``core_clk`` cycles that each macro takes per 1000
+pixels, and the sign-off goal ``pixel_interval_lanes`` holds that figure,
+times the lanes, to at most 96 (6 cycles a pixel at 16 lanes, 3 at 32).
+
+=================  =====  ===========================  ======================  =====================
+macro              lanes  workload, cycles per 1000     pixel rate at 1.1 GHz   4K frames/s
+                          pixels (``pixel_interval``
+                          ``_lanes``)
+=================  =====  ===========================  ======================  =====================
+``pcd_top``        16     5,411 (86.6)                 203.3 Mpixel/s          21.0 at the workload,
+                                                                               18.9 at the bar
+``pcd_top_x32``    32     2,758 (88.3)                 398.8 Mpixel/s          41.2 at the workload,
+                                                                               37.9 at the bar
+=================  =====  ===========================  ======================  =====================
+
+Take ``pcd_top`` for up to 18.9 frames/s of 4K, and ``pcd_top_x32`` above
+that, up to 30 frames/s, which it carries at its bar of 3 cycles a pixel
+with 26% to spare (290.3 Mpixel/s needed, 366.7 at the bar). The rate at the
+bar is the one to plan with: the workload's figure falls as more windows
+pass, and a level-2 row of windows with 11 or more positives stalls the input
+of ``pcd_top`` for a while (specification, section Throughput budget). The
+workload figures are from the RTL bench, which the final netlists match in
+every cycle (the sign-off ``rtl`` check and the own lockstep check).
+
+What is the same
+~~~~~~~~~~~~~~~~
+
+* Ports, their names and widths, pin edges and layers, and the budgets,
+  drivers and loads of section Pins.
+* Clocks, uncertainties, resets, reset lengths, the functional and shift
+  modes and the four-state behaviour after either reset.
+* The register map and its behaviour, except that ``LANES`` reads 32.
+* The seven SRAMs, their instance names and their placement in one row of
+  banks, the supply pins and strap pitch on M8 and M9, and the layers used.
+* Scan: 16 chains of SDFH flops in port order, chain 15 on ``hclk``, the
+  same shift procedure, and a chain order file among the views.
+* The set of views, each named after its macro (section Views).
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - ``pcd_top``
+     - ``pcd_top_x32``
+     - from
+   * - outline
+     - 387.504 x 129.168 um, 50,053 um2
+     - 398.844 x 132.948 um, 53,025.5 um2
+     - frozen outlines, sign-off goals, run record *Release 2.0 pass*
+   * - ``LANES`` register
+     - 16
+     - 32
+     - interface, section Registers; bench
+   * - throughput at the workload
+     - 5,411 cycles per 1000 pixels
+     - 2,758 cycles per 1000 pixels
+     - bench ``+test=workload``
+   * - standard cells, placed
+     - 59,898, 8,000 um2
+     - 69,714, 9,330 um2
+     - sign-off, size, run record *Release 2.0 pass*
+   * - power at the workload, typical corner
+     - 77.8 mW, of which 54.8 mW the SRAMs (estimate)
+     - 85.0 mW, of which 55.0 mW the SRAMs (estimate)
+     - sign-off, power, run record *Release 2.0 pass*
+   * - static drop, block alone, worst rail
+     - 1.38%
+     - 1.41%
+     - sign-off, ir, run record *Release 2.0 pass*
+   * - ``core_clk`` latency at SS
+     - 357 ps, skew 82.0 ps
+     - 380 ps, skew 110.4 ps
+     - sign-off, clocks, run record *Release 2.0 pass*
+   * - Liberty timing at the ports
+     - SS model: ``pix_tvalid`` setup 65.2 ps, ``det_tready`` setup 33.1 ps, ``pix_tready`` clock to output 631.7 ps, ``det_tdata[0]`` 456.0 ps, ``ahb_hrdata[0]`` 211.5 ps (rising data)
+     - SS model: ``pix_tvalid`` setup 31.7 ps, ``det_tready`` setup -22.0 ps, ``pix_tready`` clock to output 602.5 ps, ``det_tdata[0]`` 543.0 ps, ``ahb_hrdata[0]`` 179.4 ps (rising data)
+     - ``make views`` and ``make views-readback``, run record *Release 2.0 pass*
+   * - scan chains
+     - 8,234 flops, chains of 89 to 545
+     - 9,094 flops, chains of 89 to 602
+     - own scan shift check, run record *Release 2.0 pass*
+
+The flow's pin placer sets each pin's position along its edge, and the two
+macros differ there: on every edge the order of the pins differs, and a pin
+lies up to 40 um from its place on the other macro (the placed databases of
+the release pass, read by pin). Take the positions from the LEF of the macro
+that you use. The outline of ``pcd_top_x32`` is 2.9% longer and 2.9% taller,
+and each macro's Liberty models give its own arcs, so time the top again with
+the macro taken. The constraints at the top stay the same.
 
 Views
 -----
@@ -303,7 +421,8 @@ on. Both levels have the same ports, pin edges and layers, and the table shows
 
 ``make views`` needs the flow's final database, so from a clean checkout it
 first runs the whole flow to the GDS. Run it with the ``PCD_THREADS`` that
-built the layout (8 for each full pass on record), because the thread count is
+built the layout (the defaults, 7 for ``pcd_top`` and 8 for ``pcd_top_x32``,
+on the release 2.0 pass), because the thread count is
 part of every stage's input hash and another count starts the flow again from
 synthesis. The views take their own thread count, ``VIEWS_THREADS`` (4 unless
 set). The command runs three OpenROAD sessions, one for the physical views and
@@ -316,12 +435,13 @@ because with both corners loaded the FF model takes the SS clock-to-output.
 The view SDC has no driving cell because the timing model would count the
 driver into every arc, so give your own drivers at the top.
 
-No sign-off check has been run on the views. The views of the release 1.2
-pass were read back once with ``make views-readback`` (run record *Release
-1.2 pass*): the outline, pin edges and layers and supply pins match the
-floorplan, M1 to M7 are obstructed over the whole outline with openings only
-at the pins, and the Liberty checks and delays of 11 ports match the block's
-own timing without derates to within 7.5 ps at SS and 3.6 ps at FF.
+No sign-off check has been run on the views. The views of both macros from
+the release 2.0 pass were read back with ``make views-readback``: the names,
+the outline, pin edges and layers and supply pins match the frozen outline,
+the floorplan and the database, M1 to M7 are obstructed over the whole
+outline with openings only at the pins, and the Liberty checks and delays of
+11 ports match the block's own timing without derates to within 10.3 ps at SS
+and 4.7 ps at FF (``pcd_top``) and 6.5 ps and 3.3 ps (``pcd_top_x32``).
 
 ``make views-readback`` takes ``PCD_LEVEL`` as well. It holds the LEF to the
 level's frozen outline as well as to the floorplan and the database, and
@@ -354,126 +474,160 @@ stand until memories with views at every corner replace the fakeram models.
 Results of the last pass
 ------------------------
 
-The figures below are from the release 1.2 second pass (run record *Release
-1.2, second pass*) and are replaced by each new pass. "Sign-off" is that pass's ``signoff run`` with
-``--record``, whose figures the project keeps in ``runs/signoff.csv``, and
-"own checks" are the project's checks on the same final database. The pass
-ended in SIGNOFF PASS with 27 checks passed.
+The figures below are from the release 2.0 pass (run record *Release 2.0
+pass*), which built both macros from commit 604861c in one ``make signoff``,
+and are replaced by each new pass. "Sign-off" is that pass's ``signoff run``
+with ``--record``, whose figures the project keeps in ``runs/signoff.csv``,
+and "own checks" are the project's checks on the same final databases. Both
+macros ended in SIGNOFF PASS with 27 checks passed. One own check failed on
+``pcd_top`` (scan port links, in the table below).
 
 .. list-table:: Timing and clocks
    :header-rows: 1
-   :widths: 30 36 14 20
+   :widths: 26 26 26 10 12
 
    * - figure
-     - release 1.2 second pass
+     - ``pcd_top``
+     - ``pcd_top_x32``
      - limit
      - from
    * - setup slack, functional mode, SS / TT / FF
-     - +9.7 / +152.6 / +212.6 ps
+     - +6.2 / +143.0 / +203.0 ps
+     - +24.7 / +149.8 / +212.9 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, functional mode, SS / TT / FF
-     - +24.2 / +14.8 / +6.3 ps
+     - +31.8 / +10.9 / +1.4 ps; at FF ``scan_in[5]`` to ``u_frontend/u_row_store/bank_ce[1]/SI``
+     - +32.6 / +20.1 / +8.9 ps; at FF ``pix_tvalid`` to ``u_frontend/u_input_port/ev_stall``
      - 0 ps
      - sign-off, slack
    * - setup slack, shift mode, SS
-     - +2137 ps
+     - +2150 ps
+     - +2194 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, shift mode, SS / TT / FF
-     - +24.2 / +14.8 / +6.3 ps
+     - +31.8 / +10.9 / +1.4 ps
+     - +32.6 / +20.1 / +8.9 ps
      - 0 ps
      - sign-off, slack
    * - SRAM input and read paths at SS (estimate)
-     - +207.4 ps into the SRAMs from flops, +212.8 ps from their outputs
+     - +148.2 ps into the SRAMs from flops, +167.0 ps from their outputs
+     - +170.6 ps, +203.7 ps
      - 0 ps
      - own STA on the sign-off SS SPEF, functional mode
    * - SRAM input hold at FF (estimate)
-     - +13.4 ps worst, row bank 3 ``we_in``; the block's worst hold, +6.3 ps, is a scan link
+     - +15.7 ps, weight bank ``addr_in[6]``
+     - +12.3 ps, row bank 3 ``addr_in[0]``
      - 0 ps
-     - sign-off, functional mode at FF
+     - own STA on the sign-off FF SPEF, functional mode
    * - ``core_clk`` mean clock arrival (latency), SS / TT / FF
-     - 375 / 278 / 224 ps
+     - 357 / 265 / 213 ps
+     - 380 / 283 / 228 ps
      -
      - sign-off, clocks
    * - ``hclk`` mean clock arrival (latency), SS / TT / FF
-     - 120 / 85 / 66 ps
+     - 123 / 87 / 68 ps
+     - 75 / 54 / 42 ps
      -
      - sign-off, clocks
    * - clock skew
-     - 68.3 ps; ``core_clk`` flops alone 72.8 ps (367.2 to 440.1 ps, own clock report)
+     - 82.0 ps; ``core_clk`` flops alone 85.0 ps (345.4 to 430.4 ps)
+     - 110.4 ps; ``core_clk`` flops alone 118.3 ps (355.7 to 474.0 ps)
      -
      - sign-off, clocks; own clock report
-   * - port skew
-     - 38 ps worst; every port-skew item of both modes passes
-     - 5% of the period or 30 ps of the mean
+   * - port skew, ``core_clk``, functional / shift, SS
+     - 24.1 / 46.4 ps
+     - 23.4 / 64.6 ps
+     - 45.5 / 250 ps
      - sign-off, clocks
    * - clock slew, worst at TT
-     - 21.5 ps
+     - 33.6 ps, ``u_frontend/u_row_store/bank_ce[1]/CLK``
+     - 21.6 ps
      - 60 ps
      - sign-off, clocks
    * - data slew, worst at SS
-     - 0.287 ns, ``g_lane[1].u_lane/shifted_pixels[4]/D``
+     - 0.295 ns
+     - 0.273 ns
      - 0.32 ns
      - sign-off, electrical
 
 .. list-table:: Power, layout and test
    :header-rows: 1
-   :widths: 30 36 14 20
+   :widths: 26 26 26 10 12
 
    * - figure
-     - release 1.2 second pass
+     - ``pcd_top``
+     - ``pcd_top_x32``
      - limit
      - from
    * - power at 1.1 GHz, workload, typical corner
-     - 78.0 mW
+     - 77.8 mW
+     - 85.0 mW
      - none
      - sign-off, power
    * - SRAM share of the power (estimate)
      - 54.8 mW
+     - 55.0 mW
      - none
      - sign-off, power, macro share
    * - leakage
      - 0.94 mW
+     - 0.95 mW
      - none
      - sign-off, power
    * - static drop, block alone, worst rail
-     - 1.39%
+     - 1.38%
+     - 1.41%
      - 2.5% with yours
      - sign-off, ir
    * - static drop left for the SoC, each rail
-     - 1.11% (2.5% less the block's)
+     - 1.12% (2.5% less the block's)
+     - 1.09%
      -
      - derived
    * - standard cells, placed
-     - 58,991
+     - 59,898
+     - 69,714
      -
      - sign-off, size
    * - LVT, RVT and SLVT cells
-     - 21,904 (37.1%), 37,058 (62.8%), 29 (0.05%)
+     - 21,809 (36.4%), 38,079 (63.6%), 10 (0.02%)
+     - 25,661 (36.8%), 44,053 (63.2%), 0
      - SLVT 25%
      - own checks, SLVT count
    * - signal layers used
-     - M2 to M7, 490,619 um
+     - M2 to M7, 477,690 um
+     - M2 to M7, 538,298 um
      - M1 to M7
      - sign-off, routing
    * - DRC, LVS, router markers
      - 0 violations, pass, 0
+     - 0 violations, pass, 0
      - clean
      - sign-off, drc, lvs, routing
    * - scan chains
-     - 16 chains, 8,234 flops, 89 to 544 flops a chain, shift passed on the final netlist
+     - 16 chains, 8,234 flops, 89 to 545 flops a chain, shift passed on the final netlist
+     - 16 chains, 9,094 flops, 89 to 602 flops a chain, shift passed
      -
      - own checks, scan shift
+   * - scan port links
+     - longest 163.9 um against 141.4 um between flops: **fails** the project's rule
+     - longest 138.1 um against 157.1 um: passes
+     - no longer than the longest flop link
+     - own checks, scan links
    * - length and inversion of each chain
      - in ``pcd_top_chains.csv``
+     - in ``pcd_top_x32_chains.csv``
      -
      - ``make views``
    * - views
-     - nine files, PASS in 341 s; read back with no structural fault in 179 s, every port of the Liberty models within 10.6 ps at SS and 4.8 ps at FF of the block without derates
+     - nine files, PASS in 311 s; read back with no structural fault in 190 s
+     - nine files, PASS in 380 s; read back with no structural fault in 223 s
      -
-     - ``make views`` on the release 1.2 second pass's final database
+     - ``make views`` and ``make views-readback`` on the pass's final databases
    * - verdict
-     - SIGNOFF PASS, 27 checks passed; ``signoff run --release``: SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 27 checks passed; ``signoff run --release``: SIGNOFF PASS, 28 passed (record 21 of 21)
+     - SIGNOFF PASS, 27 checks passed; ``signoff run --release``: SIGNOFF PASS, 28 passed (record 21 of 21)
      - SIGNOFF PASS
      - sign-off

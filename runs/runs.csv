@@ -61,3 +61,11 @@ pcd_top-closure-start-2,pcd_top commit 5b2e25d (PCD_SCAN_ORDER=port; 12 threads)
 pcd_top-closure-start-2,pcd_top commit 5b2e25d (PCD_SCAN_ORDER=port; 12 threads),global route (571431 um; 81 hold buffers),-0.0142,-0.0622,not read,0,not run,
 pcd_top-closure-start-2,pcd_top commit 5b2e25d (PCD_SCAN_ORDER=port; 12 threads),detailed route (flow's extraction; before the ECO; 51 min 56 s at 12 threads),0.0001,not read,0.0127,0,0 router markers,
 pcd_top-closure-start-2,pcd_top commit 5b2e25d (PCD_SCAN_ORDER=port; 12 threads),ECO (17 setup swaps; stopped before fill and GDS),0.0117,not read,0.0101,0,not run,
+release-2.0-pass,pcd_top commit 604861c (7 threads; route 12),placed (after the SLVT swap),0.0125,0.0,-0.0119,,not run,7424
+release-2.0-pass,pcd_top commit 604861c (7 threads; route 12),global route (573109 um; 84 hold buffers),-0.0019,-0.0080,not read,0,not run,
+release-2.0-pass,pcd_top commit 604861c (7 threads; route 12),detailed route (flow's extraction; before the ECO; 53 min at 12 threads),0.0034,not read,0.0117,0,0 router markers,
+release-2.0-pass,pcd_top commit 604861c (7 threads; route 12),sign-off (func SS setup; FF hold both modes): SIGNOFF PASS 27 passed; own scan_links failed,0.0062,0.0,0.0014,0,0 DRC; 0 router markers,8000
+release-2.0-pass,pcd_top_x32 commit 604861c (8 threads; route 12),placed (after the SLVT swap),0.0112,0.0,-0.0116,,not run,8761
+release-2.0-pass,pcd_top_x32 commit 604861c (8 threads; route 12),global route (650442 um; 109 hold buffers),-0.0002,-0.0002,not read,0,not run,
+release-2.0-pass,pcd_top_x32 commit 604861c (8 threads; route 12),detailed route (flow's extraction; before the ECO; 59 min at 12 threads),0.0090,not read,0.0123,0,0 router markers,
+release-2.0-pass,pcd_top_x32 commit 604861c (8 threads; route 12),sign-off (func SS setup; FF hold both modes): SIGNOFF PASS 27 passed; own checks 7 of 7,0.0247,0.0,0.0089,0,0 DRC; 0 router markers,9330

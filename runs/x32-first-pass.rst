@@ -67,27 +67,28 @@ went through: -37.8 ps placed, -3.6 ps after the SLVT swap (31 cells).
 Clock tree, routing and ECO
 ---------------------------
 
-=====================  ==========  ==========  ================================
-stage                  setup (ps)  hold (ps)   notes
-=====================  ==========  ==========  ================================
-placement, swapped     -3.6        -11.8       ideal clocks, before hold repair
-clock tree, repaired   -6.5        +18.0       3,678 hold buffers
-global route           -31.5                   0 overflow, 667,012 um, 87 hold
-                                               buffers, 0 pins over the slew
-                                               limit
-detailed route         -41.6       +4.5        0 violations, 1 h 40 min, 30.1 GB
-ECO (flow's timing)    +8.1        +8.9        190 setup and 2 hold Vt swaps
+=====================  ==========  ============================  ================================
+stage                  setup (ps)  hold (ps)                     notes
+=====================  ==========  ============================  ================================
+placement, swapped     -3.6        -11.8                         ideal clocks, before hold repair
+clock tree, repaired   -6.5        +18.0                         3,678 hold buffers
+global route           -31.5                                     0 overflow, 667,012 um, 87 hold
+                                                                 buffers, 0 pins over the slew
+                                                                 limit
+detailed route         -41.6       +4.5                          0 violations, 1 h 40 min, 30.1 GB
+ECO (flow's timing)    +8.1        +8.9                          190 setup and 2 hold Vt swaps
 sign-off, func SS      +8.1        +32.9
 sign-off, func TT/FF   +156.0      +20.2/+10.1
 sign-off, shift        +2084       -16.1/-19.4/-19.6 (SS/TT/FF)
-=====================  ==========  ==========  ================================
+=====================  ==========  ============================  ================================
 
 The worst setup path at every stage runs from a lane's product register
 through the adder tree's first group sum (sign-off: ``g_lane[25].u_lane/
 product[3]`` to ``group_sum[1][52]``). Detailed routing is 1 h 40 min and 30.1
 GB at 8 threads, against 1 h 32 min and 27.2 GB for ``pcd_top``.
 
-The final layout is ``runs/pcd_top_x32_final.png``, and the M6 map from the
+The final layout was committed as ``runs/pcd_top_x32_final.png`` in commit
+d1ff51d (later passes replace that file), and the M6 map from the
 global-route guides is ``runs/congestion_m6_x32_grt.png`` (mean use over banks
 1, W and 2 of 24 to 26%, 99th percentile 67%, worst gcell 123.5% at the list
 banks, as on the trial placement).
