@@ -358,8 +358,14 @@ wrappers in the RTL whose test enable is ``scan_en``. In shift mode every SRAM's
 
 The chains are stitched at global placement in port order (``PCD_SCAN_ORDER``
 = port), so that no link from or to a scan port is longer than the longest
-link between flops (``flow/scan_links.tcl`` checks this). All 32 scan ports
-lie together on the west edge. At the stitch the 30 ``core_clk`` units
+link between flops (``flow/scan_links.tcl`` checks this). The 32 scan ports
+lie together at the south end of the west edge, within 28 um of the corner,
+next to the gather channel between ``u_row_bank0`` and ``u_row_bank1``. Up to
+release 2.0 the pin placer put them at the north end, 143 to 164 um from the
+nearest ``core_clk`` flops, and ``pcd_top`` failed the rule there (run record
+*Release 2.0 pass*). At the south end both levels passed it at global
+placement, with port links up to 77 um, but the links between flops grew by
+a third in all; no full pass has run with it yet. At the stitch the 30 ``core_clk`` units
 nearest them become the chain ends, two for each chain, and the other flops
 are cut into 15 wedges around them, each run out and back in lanes up to 8 um
 wide. The ``hclk`` registers form chain 15. Once the clock tree is built, each

@@ -9,17 +9,19 @@ set die_height [expr {[$die dy] / double($dbu)}]
 set north {}
 set south {}
 set west {}
+set scan {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   switch -glob -- $name {
     pix_* { lappend north $name }
     det_* { lappend south $name }
     core_clk {}
-    ahb_* - hclk - hresetn - core_rst_n - scan_* - test_mode { lappend west $name }
+    scan_in* - scan_out* { lappend scan $name }
+    ahb_* - hclk - hresetn - core_rst_n - scan_en - test_mode { lappend west $name }
     default { error "pins: no side planned for port $name" }
   }
 }
-puts "pins: [llength $north] north, [llength $south] south, [expr {[llength $west] + 1}] west"
+puts "pins: [llength $north] north, [llength $south] south, [expr {[llength $west] + [llength $scan] + 1}] west"
 
 # Place the streams on their edges
 set_io_pin_constraint -pin_names $north -region top:*
@@ -28,4 +30,10 @@ set_io_pin_constraint -pin_names $south -region bottom:*
 # Keep core_clk mid-west, where its trunk starts
 set middle [expr {$die_height / 2.0}]
 set_io_pin_constraint -pin_names core_clk -region left:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
+
+# Hold the chains' ports to the south end of the west edge
+# They have no connection until the stitch, so the pin placer would put them anywhere; at the north end
+# the nearest core_clk flops lay 143 to 164 um away, while the gather channel west of u_row_bank1 lies
+# within about 80 um of this corner.
+set_io_pin_constraint -pin_names $scan -region left:2-30
 set_io_pin_constraint -pin_names $west -region left:*

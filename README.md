@@ -24,8 +24,10 @@ It is the commit that adds this section, tagged `v2.0`. Both layouts come
 from one `make signoff` in a clean clone at commit 604861c (run record
 *Release 2.0 pass*): both levels side by side from synthesis to the GDS,
 followed for each by the whole `signoff run` with `--record` and the
-project's own checks. The commits after 604861c change documents and records
-only. The integration guide says which macro to take for which frame rate.
+project's own checks. The commits from 604861c to the tag change documents
+and records only. The integration guide says which macro to take for which
+frame rate. After the tag, `flow/pins.tcl` holds the scan ports to the south
+end of the west edge (below); no pass has run with that change.
 
 | level | `make signoff` | `signoff run --release` | own checks | views, read-back |
 |---|---|---|---|---|
@@ -274,10 +276,11 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 ## Open items and known weaknesses
 
 - `pcd_top`'s scan port links fail the own `scan_links` check (163.9 um
-  against 141.4 um; `signoff/pending`). Holding the scan ports to the south
-  end of the west edge passed the rule on both levels at global placement,
-  but lengthened the links between flops by a third (20,894 to 28,008 um on
-  `pcd_top`). It needs a full pass of both levels.
+  against 141.4 um; `signoff/pending`). Since release 2.0 `flow/pins.tcl`
+  holds the scan ports to the south end of the west edge, which passed the
+  rule on both levels at global placement but lengthened the links between
+  flops by a third (20,894 to 28,008 um on `pcd_top`). It needs a full pass
+  of both levels, which has not run.
 - `pcd_top`'s hold at FF is +1.4 ps, under the ECO's 6 ps margin. The ECO's
   session reported 11.7 ps as its worst hold, the figure of the third-worst
   endpoint in a two-corner session outside the flow, which sees the two port
