@@ -5,16 +5,20 @@ load_design 5_2_route_dr.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Read the constraints again with the built tree
-set ::clock_tree_built 1
-source $::env(PCD_SDC_FUNC)
-set_propagated_clock [all_clocks]
-
 # Extract the routed wires for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(PCD_OUT)/eco.spef
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(PCD_OUT)/eco.spef }
+
+# Read the constraints again with the built tree and the routed wires
+# The port budgets count from the register nearest the mean clock arrival, chosen from the arrivals
+# that the timer has when the constraints are read. Read before the wires, they took a register 10 ps
+# late at FF on pcd_top's release 2.0 pass, so the ECO read scan_in[5]'s hold at +11.7 ps where
+# sign-off read +1.4 ps.
+set ::clock_tree_built 1
+source $::env(PCD_SDC_FUNC)
+set_propagated_clock [all_clocks]
 
 puts "eco: before the ECO"
 report_worst_slack -max -digits 1

@@ -187,11 +187,24 @@ sign-off's SPEF:
      -
      -
 
-The ECO's 11.7 ps is the third endpoint of the two-corner probe
-(``g_lane[1].u_lane/product[13]/D``), so the ECO's session did not see the
-two port paths at all. Neither the extraction nor the loaded corners explain
-it, and the cause was not traced. Until it is, the ECO's hold figure needs a
-check in a session of its own.
+The ECO's 11.7 ps equals the third endpoint of the two-corner probe
+(``g_lane[1].u_lane/product[13]/D``). A fourth probe ran the ECO's own
+opening (the flow's loader, its extraction, both corners) on the routed
+database: there the functional constraints took
+``u_control/u_scheduler/det_credit[1]`` as the reference register, and the
+port paths' input delay started at 209.1 ps at FF against sign-off's
+199.0 ps, so ``scan_in[5]`` read +11.7 ps and ``scan_en`` +12.7 ps. The ECO
+read the constraints before the routed wires, and the mean-arrival helper
+chose its reference from clock arrivals without them. The same opening with
+the extraction read first chose ``u_frontend/u_decimator/assembly[20]`` and
+read +1.6 and +2.7 ps, as the two-corner probe did. ``flow/eco.tcl`` now
+reads the constraints after the extraction (commit after the release, not
+yet through a pass). The clock-tree stage reads them once, before its
+parasitic estimate and before it moves clock sinks, and its written
+constraints carry that reference (``u_reg_core/counter[4][16]``, +4.0 ps on
+this path at FF alone) into global routing, so the flow's hold repair before
+routing saw this path 2.6 ps better than sign-off. Choosing the reference
+there after the estimate is the next step.
 
 Scan chains and hold buffers
 ----------------------------
