@@ -27,7 +27,8 @@ followed for each by the whole `signoff run` with `--record` and the
 project's own checks. The commits from 604861c to the tag change documents
 and records only. The integration guide says which macro to take for which
 frame rate. After the tag, `flow/pins.tcl` holds the scan ports to the south
-end of the west edge (below); no pass has run with that change.
+end of the west edge, and `flow/eco.tcl` reads the constraints after its
+extraction (below); no pass has run with either change.
 
 | level | `make signoff` | `signoff run --release` | own checks | views, read-back |
 |---|---|---|---|---|
@@ -53,13 +54,11 @@ with them listed:
   placement (76.3 um against 143.0 um); it has not been through a pass.
 - `pcd_top`'s hold at FF: +1.4 ps on `scan_in[5]` to
   `u_frontend/u_row_store/bank_ce[1]/SI`, under the ECO's 6 ps margin. The
-  ECO reported its worst hold as 11.7 ps and swapped nothing for hold. A
-  two-corner session outside the flow, with the same constraints read in the
-  same order on sign-off's SPEF, reads +1.6 ps on that path, +2.7 ps on
-  `scan_en` to `u_reg_core/u_request_sync/q` SE and 11.7 ps on the next
-  endpoint, so the ECO's session did not see the two port paths; why was not
-  traced. A rebuild elsewhere may land up to the measured spread (3.9 ps)
-  lower, which would be a hold violation.
+  ECO read that path at +11.7 ps and swapped nothing for hold: it read the
+  constraints before the routed wires, so the port budgets' reference
+  register was chosen from clock arrivals without them, 10 ps late at FF.
+  A rebuild elsewhere may land up to the measured spread (3.9 ps) lower,
+  which would be a hold violation.
 
 | milestone (statement of work) | reached at | evidence |
 |---|---|---|
@@ -281,12 +280,15 @@ The documents are in `doc/`, with guides beside the testbench and the model:
   rule on both levels at global placement but lengthened the links between
   flops by a third (20,894 to 28,008 um on `pcd_top`). It needs a full pass
   of both levels, which has not run.
-- `pcd_top`'s hold at FF is +1.4 ps, under the ECO's 6 ps margin. The ECO's
-  session reported 11.7 ps as its worst hold, the figure of the third-worst
-  endpoint in a two-corner session outside the flow, which sees the two port
-  paths below it (+1.6 ps from `scan_in[5]`, +2.7 ps from `scan_en`). Why the
-  ECO's session missed them was not traced. Until it is, the ECO's hold
-  figures need a check in a session of their own.
+- `pcd_top`'s hold at FF is +1.4 ps, under the ECO's 6 ps margin. The ECO
+  read the constraints before the routed wires, and the mean-arrival helper
+  then took a reference register 10 ps late at FF, so the ECO read the
+  worst port paths at +11.7 and +12.7 ps where sign-off reads +1.4 and
+  +2.7 ps (run record *Release 2.0 pass*). Since release 2.0 `flow/eco.tcl`
+  reads the constraints after its extraction, and the same opening then
+  read +1.6 and +2.7 ps; no pass has run with it. The clock-tree stage still
+  chooses the reference before its parasitic estimate, which put this path
+  2.6 ps above sign-off's figure in the repairs before routing.
 - So a pass of both levels with every own check passing is still to come.
   `make signoff` exits with an error while an own check fails, though both
   sign-offs pass.
