@@ -404,7 +404,12 @@ Hold is repaired once more after detailed routing, in the ECO stage, on the
 extracted wires at the fast corner: to 6 ps at every endpoint and to 11 ps at
 the SRAM inputs. The cells of each short path, the launching flop included,
 take a slower threshold voltage of the same footprint where their setup slack
-allows, so that no wire changes. Detailed routing repeats exactly on one machine at a fixed
+allows, so that no wire changes. The ECO reads the functional constraints
+after its extraction, because the port budgets' reference register is chosen
+from the clock arrivals that the timer has when they are read. Read before
+the wires, they took a register 10 ps late at FF on ``pcd_top``'s release 2.0
+pass, and the ECO saw a scan port's hold at +11.7 ps that sign-off read at
++1.4 ps. Detailed routing repeats exactly on one machine at a fixed
 thread count. Two runs from the second closure pass's global-route database at
 8 threads gave byte-identical databases. A rebuild of the same commit on
 another machine routed differently, and its worst hold slack (row bank 2
