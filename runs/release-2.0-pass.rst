@@ -194,7 +194,7 @@ database: there the functional constraints took
 ``u_control/u_scheduler/det_credit[1]`` as the reference register, and the
 port paths' input delay started at 209.1 ps at FF against sign-off's
 199.0 ps, so ``scan_in[5]`` read +11.7 ps and ``scan_en`` +12.7 ps. The ECO
-read the constraints before the routed wires, and the mean-arrival helper
+read the constraints before the routed wires, and the mean-arrival procedure (``at_mean_arrival``)
 chose its reference from clock arrivals without them. The same opening with
 the extraction read first chose ``u_frontend/u_decimator/assembly[20]`` and
 read +1.6 and +2.7 ps, as the two-corner probe did. ``flow/eco.tcl`` now

@@ -60,7 +60,7 @@ with them listed:
   A rebuild elsewhere may land up to the measured spread (3.9 ps) lower,
   which would be a hold violation.
 
-| milestone (statement of work) | reached at | evidence |
+| stage of the work (statement of work) | reached at | evidence |
 |---|---|---|
 | RTL release: bit-exact against the reference model, workload at the stated rate | `pcd_top`: 6ec034d (RTL freeze), changes 431a899 and 7dfa815; `pcd_top_x32`: RTL of 91b4cc5 | bench 16 of 16 items on each level; workload 86.6 and 88.3 cycles per pixel x lanes against 96 |
 | placed release: floorplan and pins held to the targets | every pass since c891c4c (`pcd_top`) and 91b4cc5 (`pcd_top_x32`), except the first pass of release 1.2 | own floorplan check and `signoff --early` on the placed databases |
@@ -281,8 +281,8 @@ The documents are in `doc/`, with guides beside the testbench and the model:
   flops by a third (20,894 to 28,008 um on `pcd_top`). It needs a full pass
   of both levels, which has not run.
 - `pcd_top`'s hold at FF is +1.4 ps, under the ECO's 6 ps margin. The ECO
-  read the constraints before the routed wires, and the mean-arrival helper
-  then took a reference register 10 ps late at FF, so the ECO read the
+  read the constraints before the routed wires, and `at_mean_arrival` then
+  took a reference register 10 ps late at FF, so the ECO read the
   worst port paths at +11.7 and +12.7 ps where sign-off reads +1.4 and
   +2.7 ps (run record *Release 2.0 pass*). Since release 2.0 `flow/eco.tcl`
   reads the constraints after its extraction, and the same opening then
