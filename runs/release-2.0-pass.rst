@@ -252,8 +252,9 @@ Not run or not checked
   databases (``make views`` and ``make views-readback``, 311 and 380 s,
   read-back 190 and 223 s). Every port of the Liberty models lies within
   10.3 ps at SS and 4.7 ps at FF of ``pcd_top`` timed without derates, and
-  within 6.5 and 3.3 ps for ``pcd_top_x32``. No sign-off check was run on the
-  views.
+  within 6.5 and 3.3 ps for ``pcd_top_x32``. On ``pcd_top_x32``'s views the
+  read-back failed, as it should, with ``--inject size`` (10 structural
+  faults) and ``--inject edge`` (3). No sign-off check was run on the views.
 - The run was not repeated on another machine, so the spread between
   machines is still that of release 1.1's rebuild.
 - ``pcd_top_x32``'s skew rose from 68.3 to 110.4 ps against its closure
