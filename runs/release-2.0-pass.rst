@@ -203,8 +203,13 @@ yet through a pass). The clock-tree stage reads them once, before its
 parasitic estimate and before it moves clock sinks, and its written
 constraints carry that reference (``u_reg_core/counter[4][16]``, +4.0 ps on
 this path at FF alone) into global routing, so the flow's hold repair before
-routing saw this path 2.6 ps better than sign-off. Choosing the reference
-there after the estimate is the next step.
+routing saw this path 2.6 ps better than sign-off. ``flow/post_cts.tcl`` now
+reads the constraints again after the tree's edits and the estimate. A trial
+of the clock-tree stage with that change on this pass's placement of
+``pcd_top`` (7 threads, after the pass) chose
+``u_frontend/u_decimator/level2_half[7]`` and ended at +9.7 ps of setup and
++18.0 ps of hold after repair (this pass: +0.5 and +18.0 ps); it was not
+carried further.
 
 Scan chains and hold buffers
 ----------------------------

@@ -27,8 +27,9 @@ followed for each by the whole `signoff run` with `--record` and the
 project's own checks. The commits from 604861c to the tag change documents
 and records only. The integration guide says which macro to take for which
 frame rate. After the tag, `flow/pins.tcl` holds the scan ports to the south
-end of the west edge, and `flow/eco.tcl` reads the constraints after its
-extraction (below); no pass has run with either change.
+end of the west edge, and the clock-tree stage and the ECO read the
+constraints again once their clock arrivals are final (below); no pass has
+run with these changes.
 
 | level | `make signoff` | `signoff run --release` | own checks | views, read-back |
 |---|---|---|---|---|
@@ -286,9 +287,13 @@ The documents are in `doc/`, with guides beside the testbench and the model:
   worst port paths at +11.7 and +12.7 ps where sign-off reads +1.4 and
   +2.7 ps (run record *Release 2.0 pass*). Since release 2.0 `flow/eco.tcl`
   reads the constraints after its extraction, and the same opening then
-  read +1.6 and +2.7 ps; no pass has run with it. The clock-tree stage still
-  chooses the reference before its parasitic estimate, which put this path
-  2.6 ps above sign-off's figure in the repairs before routing.
+  read +1.6 and +2.7 ps. The clock-tree stage chose the reference before
+  its parasitic estimate, which put this path 2.6 ps above sign-off's figure
+  in the repairs before routing; `flow/post_cts.tcl` now reads the
+  constraints again after the tree's edits and the estimate (a trial of the
+  stage on the release's placement ran clean: setup +9.7 ps, hold +18.0 ps
+  after repair, against +0.5 and +18.0 ps). No pass has run with either
+  change.
 - So a pass of both levels with every own check passing is still to come.
   `make signoff` exits with an error while an own check fails, though both
   sign-offs pass.
