@@ -37,7 +37,7 @@ source $::env(PCD_ROOT)/flow/clock_sinks.tcl
 source $::env(PCD_ROOT)/flow/scan_reorder.tcl
 
 # Choose the port budgets' reference register again, from the finished tree and its wires
-# The helper picks the register nearest the mean clock arrival from the arrivals that the timer has when
+# at_mean_arrival picks the register nearest the mean clock arrival from the arrivals that the timer has when
 # the constraints are read; read once above, before the tree's edits and the parasitic estimate, its pick
 # put a scan port's hold 2.6 ps above sign-off's figure on pcd_top's release 2.0 pass.
 estimate_parasitics -placement
