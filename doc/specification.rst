@@ -409,7 +409,8 @@ after its extraction, because the port budgets' reference register is chosen
 from the clock arrivals that the timer has when they are read. Read before
 the wires, they took a register 10 ps late at FF on ``pcd_top``'s release 2.0
 pass, and the ECO saw a scan port's hold at +11.7 ps that sign-off read at
-+1.4 ps. Detailed routing repeats exactly on one machine at a fixed
++1.4 ps. For the same reason the clock-tree stage reads them again after
+its changes to the tree and its parasitic estimate, before its repairs. Detailed routing repeats exactly on one machine at a fixed
 thread count. Two runs from the second closure pass's global-route database at
 8 threads gave byte-identical databases. A rebuild of the same commit on
 another machine routed differently, and its worst hold slack (row bank 2
