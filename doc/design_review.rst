@@ -209,19 +209,19 @@ paths.
      - ``scan_en`` to ``u_reg_core/u_request_sync/q`` SE misses hold in shift by 16.1, 19.4 and 19.6 ps at SS, TT and FF. Every hold repair of the flow reads the functional constraints, which cut ``scan_en``'s hold.
      - serious
      - The functional constraints time ``scan_en`` from ``core_clk``'s mean arrival, as the shift mode does, with its hold timed and its setup bounded to one period from that arrival to each flop's own clock. The repairs after the clock tree, at global route and in the ECO take the path (specification, section *Test*).
-     - Sign-off ``slack`` on the release 2.0 pass (run record *Release 2.0 pass*): shift hold +32.6, +20.1 and +8.9 ps on ``pcd_top_x32`` and +31.8, +10.9 and +1.4 ps on ``pcd_top`` at SS, TT and FF; the first pass's path (``scan_en`` to ``u_request_sync/q``) is ``pcd_top``'s worst at SS and TT, +31.8 ps. ``pcd_top``'s +1.4 ps at FF, on a scan port path, is under the ECO's 6 ps margin (README, open items).
+     - Sign-off ``slack`` on the closing pass (run record *Closing pass of both levels*, commit af3a2be): shift hold +36.5, +22.6 and +9.8 ps on ``pcd_top_x32`` and +31.6, +22.9 and +13.2 ps on ``pcd_top`` at SS, TT and FF, above the ECO's 6 ps margin at FF on both. On the release 2.0 pass (run record *Release 2.0 pass*) ``pcd_top`` had +1.4 ps at FF on a scan port path, under that margin.
    * - D6
      - Stripe order leaves port links of 468.0 um (``pcd_top_x32``, chain 14) and 340 um (``pcd_top``, chain 14) against a longest link between flops of about 156 um.
      - serious
      - Port order on both levels; ``scan_links`` runs on both levels in the own checks.
-     - Own ``scan_links`` on the release 2.0 pass: PASS on ``pcd_top_x32`` (138.1 um against 157.1 um), FAIL on ``pcd_top`` (163.9 um against 141.4 um, the scan ports 143.5 to 163.9 um from the nearest ``core_clk`` flops; open, ``signoff/pending``). Release 1.2's stripe order: 438.0 um. Hold buffers on scan inputs 3,213 and 3,462 (stripe order 2,889 and 3,049). The synchronizer pairing fix of the closure pass (commit 2f9259b) passed ``crossings`` and the own scan shift check on both levels.
+     - Own ``scan_links`` on the closing pass (run record *Closing pass of both levels*), with the scan ports at the south end of the west edge: PASS on ``pcd_top`` (76.2 um against 174.9 um) and on ``pcd_top_x32`` (78.1 um against 158.9 um). On the release 2.0 pass ``pcd_top`` failed it (163.9 um against 141.4 um); release 1.2's stripe order had 438.0 um. Hold buffers on scan inputs 3,201 and 3,450 (stripe order 2,889 and 3,049); port link slew at most 73.0 and 79.7 ps at SS. The synchronizer pairing fix (commit 2f9259b) passed ``crossings`` and the own scan shift check on both levels in both passes.
    * - D7
      - The early check's tool row blames the tool for a netlist whose flops are not yet scan flops.
      - serious
      - CI places ``pcd_top_x32`` globally and judges its constraints on that database, the first with its chains stitched. The tool row is removed.
-     - CI at commit 491920d: ``x32_early`` passed (sdc, constrained, exceptions), 13 passed, 0 failed; again at commit 604861c, 13 passed, 0 failed in 17 minutes beside the release 2.0 pass.
+     - CI at commit 491920d: ``x32_early`` passed (sdc, constrained, exceptions), 13 passed, 0 failed; again at commit 604861c, 13 passed, 0 failed in 17 minutes beside the release 2.0 pass, and at commit af3a2be, 13 passed, 0 failed beside the closing pass.
    * - D8
      - Two levels built one after the other come close to eight hours.
      - serious
      - ``make signoff`` runs both levels side by side at their own thread counts, one detailed route at a time, and records memory and step times.
-     - Run record *Release 2.0 pass*: one ``make signoff`` at commit 604861c built and signed off both levels in 3 h 56 min, routes of 53 and 59 minutes at 12 threads one after the other, sign-offs inside the same lock, and a peak of 30.5 GB in use from the pass and its views. Before it (run record *Closure passes of both levels*) one level's sign-off beside the other's route had taken the machine to 47.7 GB and the kernel killed the route.
+     - Run record *Closing pass of both levels*: one ``make signoff`` at commit af3a2be built and signed off both levels, with every own check passing, in 3 h 20 min, routes of 52 and 56 minutes at 12 threads one after the other, sign-offs inside the same lock, and a peak of 29.6 GB in use from the pass alone. Run record *Release 2.0 pass*: 3 h 56 min at commit 604861c. Before it (run record *Closure passes of both levels*) one level's sign-off beside the other's route had taken the machine to 47.7 GB and the kernel killed the route.

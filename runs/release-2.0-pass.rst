@@ -236,9 +236,11 @@ derivative's first pass.
 Pictures
 --------
 
-``runs/pcd_top_final.png`` and ``runs/pcd_top_x32_final.png`` are the final
-layouts of this pass, and ``runs/congestion_m6_pcd_top_release2.png`` and
-``runs/congestion_m6_x32_release2.png`` their M6 maps from the route guides
+``runs/pcd_top_final.png`` and ``runs/pcd_top_x32_final.png`` held the final
+layouts of this pass at tag ``v2.0``; the closing pass's replace them now
+(run record *Closing pass of both levels*).
+``runs/congestion_m6_pcd_top_release2.png`` and
+``runs/congestion_m6_x32_release2.png`` are this pass's M6 maps from the route guides
 (worst gcell 134.7% and 112.3%, 99th percentile 56.1% on both, global
 routing without overflow).
 

@@ -69,3 +69,11 @@ release-2.0-pass,pcd_top_x32 commit 604861c (8 threads; route 12),placed (after 
 release-2.0-pass,pcd_top_x32 commit 604861c (8 threads; route 12),global route (650442 um; 109 hold buffers),-0.0002,-0.0002,not read,0,not run,
 release-2.0-pass,pcd_top_x32 commit 604861c (8 threads; route 12),detailed route (flow's extraction; before the ECO; 59 min at 12 threads),0.0090,not read,0.0123,0,0 router markers,
 release-2.0-pass,pcd_top_x32 commit 604861c (8 threads; route 12),sign-off (func SS setup; FF hold both modes): SIGNOFF PASS 27 passed; own checks 7 of 7,0.0247,0.0,0.0089,0,0 DRC; 0 router markers,9330
+closing-pass,pcd_top commit af3a2be (7 threads; route 12),placed (after the SLVT swap),0.0387,0.0,-0.0118,,not run,7426
+closing-pass,pcd_top commit af3a2be (7 threads; route 12),global route (577006 um; 46 hold buffers),0.0004,0.0,not read,0,not run,
+closing-pass,pcd_top commit af3a2be (7 threads; route 12),detailed route (flow's extraction; before the ECO; 52 min at 12 threads),0.0083,not read,0.0132,0,0 router markers,
+closing-pass,pcd_top commit af3a2be (7 threads; route 12),sign-off (func SS setup; FF hold both modes): SIGNOFF PASS 27 passed; own checks 7 of 7,0.0083,0.0,0.0132,0,0 DRC; 0 router markers,7984
+closing-pass,pcd_top_x32 commit af3a2be (8 threads; route 12),placed (after the SLVT swap),0.0170,0.0,-0.0118,,not run,8756
+closing-pass,pcd_top_x32 commit af3a2be (8 threads; route 12),global route (657408 um; 91 hold buffers),-0.0001,-0.0001,not read,0,not run,
+closing-pass,pcd_top_x32 commit af3a2be (8 threads; route 12),detailed route (flow's extraction; before the ECO; 56 min at 12 threads),0.0110,not read,0.0098,0,0 router markers,
+closing-pass,pcd_top_x32 commit af3a2be (8 threads; route 12),sign-off (func SS setup; FF hold both modes): SIGNOFF PASS 27 passed; own checks 7 of 7,0.0105,0.0,0.0098,0,0 DRC; 0 router markers,9389

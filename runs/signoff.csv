@@ -3,37 +3,37 @@ pcd_top,bench_cycles_per_kpixel,5411
 pcd_top,bench_l1_pass_permille,300
 pcd_top,bench_l2_positive_permille,49
 pcd_top,bench_lanes,16
-pcd_top,cell_area_um2,8000.09
+pcd_top,cell_area_um2,7984.07
 pcd_top,core_area_um2,47798.4
 pcd_top,die_area_um2,50053.1
 pcd_top,die_aspect,3
 pcd_top,excepted_endpoints,10757
 pcd_top,exceptions,18
-pcd_top,hold_slack_ns,0.001431
+pcd_top,hold_slack_ns,0.013179
 pcd_top,max_delays_ns,8.409
 pcd_top,period_ns,0.909
 pcd_top,pixel_interval_lanes,86.576
-pcd_top,power_mw,77.7645
-pcd_top,setup_slack_ns,0.006166
+pcd_top,power_mw,77.9909
+pcd_top,setup_slack_ns,0.008287
 pcd_top,synth_cells,53965
 pcd_top,timed_endpoints,52530
-pcd_top,wire_length_um,477690
+pcd_top,wire_length_um,480739
 pcd_top_x32,bench_cycles_per_kpixel,2758
 pcd_top_x32,bench_l1_pass_permille,300
 pcd_top_x32,bench_l2_positive_permille,49
 pcd_top_x32,bench_lanes,32
-pcd_top_x32,cell_area_um2,9329.55
+pcd_top_x32,cell_area_um2,9389.49
 pcd_top_x32,core_area_um2,50704.2
 pcd_top_x32,die_area_um2,53025.5
 pcd_top_x32,die_aspect,3
 pcd_top_x32,excepted_endpoints,11617
 pcd_top_x32,exceptions,18
-pcd_top_x32,hold_slack_ns,0.00894
+pcd_top_x32,hold_slack_ns,0.009811
 pcd_top_x32,max_delays_ns,8.409
 pcd_top_x32,period_ns,0.909
 pcd_top_x32,pixel_interval_lanes,88.256
-pcd_top_x32,power_mw,85.0404
-pcd_top_x32,setup_slack_ns,0.024671
+pcd_top_x32,power_mw,84.9898
+pcd_top_x32,setup_slack_ns,0.010529
 pcd_top_x32,synth_cells,64233
 pcd_top_x32,timed_endpoints,57692
-pcd_top_x32,wire_length_um,538298
+pcd_top_x32,wire_length_um,544701

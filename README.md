@@ -10,11 +10,43 @@ AHB-Lite on their own clock. The block holds about 54,000 standard cells and
 seven SRAMs (five fakeram7_256x256, two fakeram7_256x32), and has 16 lanes.
 `pcd_top_x32` is the same block with 32 lanes for 4K at 30 frames/s, a second
 hard macro built from the same sources (section *pcd_top_x32*). Status:
-both macros are signed off as release 2.0 from one `make signoff` at one
-commit (run record *Release 2.0 pass*), with two misses of the project's own
-targets on `pcd_top` listed in section *Release 2.0*.
+both macros are signed off from one `make signoff` in a clean clone at
+commit af3a2be, with every own check passing on both levels and the ECO's
+setup and hold margins met (section *Closing pass*, run record *Closing
+pass of both levels*). The latest release is 2.0 (tag `v2.0`), whose
+`pcd_top` missed two of the project's own targets that the closing pass
+meets (section *Release 2.0*).
 
-![pcd_top, final layout of the release 2.0 pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
+![pcd_top, final layout of the closing pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
+
+## Closing pass
+
+One `make signoff` in a fresh clone at commit af3a2be built both levels side
+by side from synthesis to the GDS (`pcd_top` at 7 threads, `pcd_top_x32` at
+8, each detailed route at 12 threads, one at a time) and ran for each the
+whole `signoff run` with `--record` and the project's own checks, in 3 h 20
+min with a peak of 29.6 GB in use (30.5 GB with reports run beside it). It
+exited without an error. `signoff/pending` is empty; `signoff lock`: LOCK
+PASS; CI at af3a2be: 13 passed, 0 failed.
+
+| level | `make signoff` | own checks | setup at SS | hold at FF | SRAM input hold at FF (estimate) |
+|---|---|---|---|---|---|
+| `pcd_top` | SIGNOFF PASS, 27 passed | 7 passed | +8.3 ps | +13.2 ps | +14.8 ps |
+| `pcd_top_x32` | SIGNOFF PASS, 27 passed | 7 passed | +10.5 ps | +9.8 ps | +15.2 ps |
+
+Not applicable in each sign-off: lock, frozen, antenna, rebuilt, levels,
+faults and record (the clone had no lock beside it). The ECO's margins are
+5 ps of setup at SS and 6 ps of hold at FF (11 ps at the SRAM inputs); the
+ECO swapped no cell on either level. Against release 2.0, this pass closes
+`pcd_top`'s two misses: the scan port links (76.2 um against 174.9 um
+between flops, from 163.9 against 141.4 um) with the scan ports at the south
+end of the west edge, and the hold at FF (+13.2 ps, from +1.4 ps on a scan
+port path). The worst hold is now a link between flops: the moved ports
+shortened the port paths, and the ECO and the clock-tree stage choose the
+port budgets' reference register from their final clock arrivals, so that
+the ECO's hold figure equals sign-off's on both levels. Which of the two
+changes gained how much was not measured apart. No release has been cut
+from this pass.
 
 ## Release 2.0
 
@@ -28,8 +60,8 @@ project's own checks. The commits from 604861c to the tag change documents
 and records only. The integration guide says which macro to take for which
 frame rate. After the tag, `flow/pins.tcl` holds the scan ports to the south
 end of the west edge, and the clock-tree stage and the ECO read the
-constraints again once their clock arrivals are final (below); no pass has
-run with these changes.
+constraints again once their clock arrivals are final; the closing pass
+(above) ran with these changes.
 
 | level | `make signoff` | `signoff run --release` | own checks | views, read-back |
 |---|---|---|---|---|
@@ -38,13 +70,13 @@ run with these changes.
 
 Not applicable in each sign-off: lock, frozen, antenna, rebuilt, levels,
 faults and record (the clone had no lock beside it). `signoff lock` in the
-checkout: LOCK PASS. `signoff/pending` was empty at commit 604861c; it now
-holds the `scan_links` miss. `make signoff` took 3 h 56 min, with a peak of
+checkout: LOCK PASS. `signoff/pending` was empty at commit 604861c; it then
+held the `scan_links` miss until the closing pass. `make signoff` took 3 h 56 min, with a peak of
 30.5 GB of memory in use while only the pass and its views ran (35.3 GB with
 other work beside it).
 
-Two results miss the project's own targets, and both macros are released
-with them listed:
+Two results of this release miss the project's own targets, and both macros
+are released with them listed; the closing pass (above) meets both:
 
 - `pcd_top`'s scan port links: the longest, 163.9 um from `scan_in[13]`,
   is longer than the longest link between flops, 141.4 um, so the own
@@ -52,7 +84,7 @@ with them listed:
   scan ports sit at the north end of the west edge, 143.5 to 163.9 um from
   the nearest `core_clk` flops. A probe with the scan ports held to the
   south end of the west edge passed the rule on both levels at global
-  placement (76.3 um against 143.0 um); it has not been through a pass.
+  placement (76.3 um against 143.0 um).
 - `pcd_top`'s hold at FF: +1.4 ps on `scan_in[5]` to
   `u_frontend/u_row_store/bank_ce[1]/SI`, under the ECO's 6 ps margin. The
   ECO read that path at +11.7 ps and swapped nothing for hold: it read the
@@ -98,45 +130,47 @@ at 8 threads ended 4.2 ps lower in setup at SS and 3.9 ps lower in hold at
 FF. This release has not been rebuilt on another machine. Its setup at SS
 (+6.2 and +24.7 ps) is above the 5 ps ECO margin on both levels; its hold at
 FF is above the 6 ps margin on `pcd_top_x32` (+8.9 ps) and under it on
-`pcd_top` (+1.4 ps, above).
+`pcd_top` (+1.4 ps, above). The closing pass has not been rebuilt on another
+machine either: a rebuild 3.9 ps lower would leave `pcd_top_x32`'s hold at
+FF at 5.9 ps, met but 0.1 ps under the margin.
 
 ## Targets and results
 
-Figures from the recorded sign-off runs and the own checks of the release 2.0
-pass (run record *Release 2.0 pass*, `runs/signoff.csv`), unless a row names
-another run. Figures marked *estimate* rest on the typical-only SRAM Liberty
+Figures from the recorded sign-off runs and the own checks of the closing
+pass at commit af3a2be (run record *Closing pass of both levels*,
+`runs/signoff.csv`), unless a row names another run. Figures marked *estimate* rest on the typical-only SRAM Liberty
 (see below).
 
 | target | limit | `pcd_top` | `pcd_top_x32` | from |
 |---|---|---|---|---|
-| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +6.2, +143.0, +203.0 ps | +24.7, +149.8, +212.9 ps | signoff slack |
-| setup margin after the ECO at SS | 5 ps | +6.2 ps, 14 Vt swaps from +3.4 ps | +24.7 ps; the ECO read +9.0 ps and swapped nothing | signoff slack; ECO log |
-| hold, functional mode (SS, TT, FF) | 0 ps | +31.8, +10.9, +1.4 ps; worst at FF `scan_in[5]` to `u_frontend/u_row_store/bank_ce[1]/SI` | +32.6, +20.1, +8.9 ps; the worst at FF `pix_tvalid` to `u_frontend/u_input_port/ev_stall` | signoff slack |
-| hold margin of the ECO at FF | 6 ps, 11 ps at SRAM inputs | missed: +1.4 ps on that scan port path, which the ECO read at 10.7 ps or more; SRAM inputs +15.7 ps (estimate) | met: +8.9 ps; SRAM inputs +12.3 ps (estimate) | signoff slack; own STA on the sign-off FF SPEF |
-| SRAM paths at SS (estimate) | 0 ps | inputs from flops +148.2 ps, reads +167.0 ps | inputs +170.6 ps, reads +203.7 ps | own STA on the sign-off SS SPEF |
-| shift mode setup (SS) | 0 ps, 5 ns | +2,150 ps | +2,194 ps | signoff slack |
-| shift mode hold (SS, TT, FF) | 0 ps | +31.8, +10.9, +1.4 ps | +32.6, +20.1, +8.9 ps (first pass -16.1, -19.4, -19.6 ps) | signoff slack |
-| clock tree | port registers within 5% of the period or 30 ps of the mean | latency 357 ps (SS), skew 82.0 ps; port skew 24.1 ps in functional mode (limit 45.5), 46.4 ps in shift (limit 250); clock slew 33.6 ps (limit 60) | latency 380 ps, skew 110.4 ps; port skew 23.4 ps functional, 64.6 ps shift; clock slew 21.6 ps | signoff clocks |
-| slew, capacitance | 0.32 ns, Liberty limits | 0.295 ns worst at SS; 15.3 fF of 23.0 | 0.273 ns; 11.5 fF | signoff electrical |
+| core_clk setup, functional mode (SS, TT, FF) | 0 ps, 0.909 ns period | +8.3, +154.0, +222.6 ps | +10.5, +132.3, +198.4 ps | signoff slack |
+| setup margin after the ECO at SS | 5 ps | met: +8.3 ps; the ECO read +8.3 ps and swapped nothing | met: +10.5 ps; the ECO read +11.0 ps and swapped nothing | signoff slack; ECO log |
+| hold, functional mode (SS, TT, FF) | 0 ps | +31.6, +22.9, +13.2 ps; worst at FF a scan link, `g_lane[13].u_lane/product[14]` to `u_frontend/u_input_port/tail_data[7]/SI` | +36.5, +22.6, +9.8 ps; worst at FF a scan link in lane 1's gather | signoff slack |
+| hold margin of the ECO at FF | 6 ps, 11 ps at SRAM inputs | met: +13.2 ps; SRAM inputs +14.8 ps (estimate) | met: +9.8 ps; SRAM inputs +15.2 ps (estimate) | signoff slack; own STA on the sign-off FF SPEF |
+| SRAM paths at SS (estimate) | 0 ps | inputs from flops +184.2 ps, reads +195.9 ps | inputs +181.7 ps, reads +238.3 ps | own STA on the sign-off SS SPEF |
+| shift mode setup (SS) | 0 ps, 5 ns | +2,102 ps | +2,152 ps | signoff slack |
+| shift mode hold (SS, TT, FF) | 0 ps | +31.6, +22.9, +13.2 ps | +36.5, +22.6, +9.8 ps (first pass -16.1, -19.4, -19.6 ps) | signoff slack |
+| clock tree | port registers within 5% of the period or 30 ps of the mean | latency 374 ps (SS), skew 61.9 ps; port skew 10.0 ps in functional mode (limit 45.5), 33.9 ps in shift (limit 250); clock slew 27.9 ps (limit 60) | latency 387 ps, skew 82.8 ps; port skew 21.1 ps functional, 51.6 ps shift; clock slew 48.0 ps | signoff clocks |
+| slew, capacitance | 0.32 ns, Liberty limits | 0.273 ns worst at SS; 12.0 fF of 23.0 | 0.279 ns; 11.0 fF | signoff electrical |
 | throughput, cycles per pixel x lanes | at most 96 | 86.6 (5,411 cycles per 1000 pixels) | 88.3 (2,758) | bench `test=workload` |
 | level-2 windows positive, level-1 windows passing, in the workload | at least 40 and 250 permille | 49, 300 | 49, 300 | bench `test=workload` |
 | lanes | 16 to 32 | 16 | 32 | signoff goals |
-| standard cells | about 50,000 | 53,965 at synthesis, 49,894 logic cells; 59,898 placed | 64,233 at synthesis, 59,651 logic cells; 69,714 placed | signoff size and placement |
-| hold buffers | none set | 4,784, of which 3,213 drive a scan input | 4,298, of which 3,462 drive a scan input | own clock report |
+| standard cells | about 50,000 | 53,965 at synthesis, 49,894 logic cells; 59,646 placed | 64,233 at synthesis, 59,651 logic cells; 70,442 placed | signoff size and placement |
+| hold buffers | none set | 4,348, of which 3,201 drive a scan input | 4,935, of which 3,450 drive a scan input | own clock report |
 | outline | 3:1, long side east-west, the frozen outline | 387.504 x 129.168 um, 50,053 um2 | 398.844 x 132.948 um, 53,026 um2 | signoff goals, own floorplan check |
 | starting utilization | 46% | 46.02% | 46.07% | own floorplan check |
 | pin sides and SRAM orientation | as planned | pass | pass | own floorplan check on the final database |
-| SLVT share of standard cells | at most 25% (plan 10%) | 10 cells, 0.02% | 0 cells | own SLVT count on the final database |
+| SLVT share of standard cells | at most 25% (plan 10%) | 0 cells | 0 cells | own SLVT count on the final database |
 | gather latency | at most 4 cycles | 4 to 4 over 173 gathers | 4 to 4 over 173 gathers | own gather latency check |
 | control outputs after either reset | never unknown | pass, both orders | pass, both orders | own four-state check |
 | scan shift through 16 chains | every chain | pass, 8,234 flops, chains of 89 to 545 | pass, 9,094 flops, chains of 89 to 602 | own scan shift check on the final netlist |
-| scan port links | none longer than the longest link between flops | **fail**: 163.9 um (chain 13) against 141.4 um | pass: 138.1 um against 157.1 um | own `scan_links` on the final database |
+| scan port links | none longer than the longest link between flops | pass: 76.2 um against 174.9 um (release 2.0 pass: fail, 163.9 against 141.4 um) | pass: 78.1 um against 158.9 um | own `scan_links` on the final database |
 | clock-domain crossings | every crossing listed and synchronized | pass | pass (the closure pass failed it on a chain end) | signoff crossings |
 | RTL coverage | 90% of lines and branches | 99.2% lines, 98.4% branches | 99.7% lines, 99.3% branches | signoff coverage |
 | mutants | signoff's bars | 29 of 30 caught, 20 of 20 in control logic | 29 of 30, 20 of 20 | signoff mutants |
-| power at 1.1 GHz, workload | none set | 77.8 mW, of which 54.8 mW the SRAMs (estimate); leakage 0.94 mW | 85.0 mW, of which 55.0 mW the SRAMs (estimate); leakage 0.95 mW | signoff power |
+| power at 1.1 GHz, workload | none set | 78.0 mW, of which 54.8 mW the SRAMs (estimate); leakage 0.94 mW | 85.0 mW, of which 55.0 mW the SRAMs (estimate); leakage 0.95 mW | signoff power |
 | static IR drop | 2.5% per rail | 1.38% worst rail | 1.41% worst rail | signoff ir |
-| signal layers | M1 to M7 | M2 to M7 used, 477,690 um | M2 to M7 used, 538,298 um | signoff routing |
+| signal layers | M1 to M7 | M2 to M7 used, 480,739 um | M2 to M7 used, 544,701 um | signoff routing |
 | DRC, LVS | clean | 0 DRC violations; LVS pass (metal traced to cell pins, no device deck for ASAP7) | 0 DRC violations; LVS pass | signoff drc, lvs |
 | router rules | no marker | none | none | signoff routing |
 | RTL against the final netlist | signoff rtl | pass, 6 of 6 items; `scripts/rtl_lockstep.py` also passes | pass, 6 of 6 items (9,085 registers with the `group_sum` mapping); lockstep passes | signoff rtl, own lockstep check |
@@ -165,10 +199,12 @@ derivative pcd_top_x32* says what differs at its boundary.
 The RTL is frozen at the RTL of commit 91b4cc5 (64,233 cells and 22,477 um2 at
 synthesis with the `group_sum` mapping), and the outline is fixed at 398.844 x
 132.948 um (53,025.5 um2), held by the floorplan generator, the own floorplan
-check and the locked outline goal. It is signed off in release 2.0 (section
-*Targets and results*); its final layout is in `runs/pcd_top_x32_final.png`,
-and its M6 map from the global-route guides in
-`runs/congestion_m6_x32_release2.png`.
+check and the locked outline goal. It is signed off in release 2.0 and again
+on the closing pass with every own check passing (section *Targets and
+results*); the closing pass's final layout is in
+`runs/pcd_top_x32_final.png`, and its M6 map from the global-route guides in
+`runs/congestion_m6_x32_closing.png` (release 2.0's in
+`runs/congestion_m6_x32_release2.png`).
 
 ## What you need
 
@@ -275,37 +311,32 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 
 ## Open items and known weaknesses
 
-- `pcd_top`'s scan port links fail the own `scan_links` check (163.9 um
-  against 141.4 um; `signoff/pending`). Since release 2.0 `flow/pins.tcl`
-  holds the scan ports to the south end of the west edge, which passed the
-  rule on both levels at global placement but lengthened the links between
-  flops by a third (20,894 to 28,008 um on `pcd_top`). It needs a full pass
-  of both levels, which has not run.
-- `pcd_top`'s hold at FF is +1.4 ps, under the ECO's 6 ps margin. The ECO
-  read the constraints before the routed wires, and `at_mean_arrival` then
-  took a reference register 10 ps late at FF, so the ECO read the
-  worst port paths at +11.7 and +12.7 ps where sign-off reads +1.4 and
-  +2.7 ps (run record *Release 2.0 pass*). Since release 2.0 `flow/eco.tcl`
-  reads the constraints after its extraction, and the same opening then
-  read +1.6 and +2.7 ps. The clock-tree stage chose the reference before
-  its parasitic estimate, which put this path 2.6 ps above sign-off's figure
-  in the repairs before routing; `flow/post_cts.tcl` now reads the
-  constraints again after the tree's edits and the estimate (a trial of the
-  stage on the release's placement ran clean: setup +9.7 ps, hold +18.0 ps
-  after repair, against +0.5 and +18.0 ps). No pass has run with either
-  change.
-- So a pass of both levels with every own check passing is still to come.
-  `make signoff` exits with an error while an own check fails, though both
-  sign-offs pass.
-- `pcd_top_x32`'s clock skew rose from 68.3 ps on its closure pass to
-  110.4 ps (`core_clk` flops 355.7 to 474.0 ps; the latest are lane 1's
-  gather flops on one leaf), and its shift port skew to 64.6 ps (limit
-  250). The cause was not traced.
-- Hold buffers: 4,784 on `pcd_top`'s final layout, 3,213 of them on scan
-  inputs (release 1.2 with stripe order: 3,655 and 2,889), and 4,298 on
-  `pcd_top_x32`'s, 3,462 on scan inputs (its first pass with stripe order:
-  3,765 and 3,049). They follow the launching flop's load, not the chain
-  order (run record *Second closure pass*). Fewer would need a smaller hold
+- The closing pass (commit af3a2be) is not a release: the views of release
+  2.0 (tag `v2.0`) come from a layout whose `pcd_top` missed two own
+  targets (section *Release 2.0*).
+- Neither pass has been rebuilt on another machine. At the spread of release
+  1.1's rebuild (3.9 ps in hold at FF), `pcd_top_x32`'s hold at FF on the
+  closing pass (+9.8 ps) would come to 5.9 ps, 0.1 ps under the ECO's margin.
+- Input ports' hold lost 16.0 ps from global route to detailed route on
+  release 2.0's `scan_in[5]` path (reference register's early clock 30.0 ps
+  earlier, capturing flop's late clock 25.9 ps earlier, the 140 um data path
+  11.3 ps faster; run record *Closing pass of both levels*), while the
+  repairs before routing hold every path at 18 ps. The closing pass has no
+  port path among its worst, since the scan ports now lie 64.6 to 78.1 um
+  from their chain ends; the flow has no extra hold guard on input ports.
+- `pcd_top_x32`'s clock skew is 82.8 ps on the closing pass (110.4 ps on
+  release 2.0, 68.3 ps on its closure pass); its latest flops are a gather
+  lane's on one group of leaves, as on release 2.0. The cause was not
+  traced. Its clock slew, 48.0 ps against 60, is at
+  `u_reg_core/u_request_sync/q`, which the clock-tree stage left 56 um from
+  its leaf buffer because no leaf lay within 30 um and 20 ps.
+- Hold buffers: 4,348 on `pcd_top`'s final layout of the closing pass, 3,201
+  of them on scan inputs, and 4,935 on `pcd_top_x32`'s, 3,450 on scan inputs
+  (release 1.2 with stripe order: 3,655 and 2,889). The chain reorder after
+  the tree, which orders each chain by falling clock arrival, lengthened the
+  derivative's links between flops from 27,679 to 48,399 um, and holding the
+  scan ports at the south end lengthened them against release 2.0 by 18% and
+  10% (46,915 and 48,399 um). Fewer hold buffers would need a smaller hold
   margin or slower scan links, and neither was tried.
 - `pcd_top_x32`'s floorplan uses no placement regions and no operand
   registers per lane group; the placer put the lanes in the spine against the
@@ -321,10 +352,6 @@ The documents are in `doc/`, with guides beside the testbench and the model:
   routes every net again, so the ECO stage only swaps threshold voltages.
   Slew and hold problems that need a buffer must be solved before detailed
   routing.
-- `u_frontend/u_row_store/bank_ce[1]` is clocked 62 ps after the input
-  reference register at FF on `pcd_top`; it is the worst clock slew (33.6 ps)
-  and the end of the worst hold path. On release 1.2 it stayed 42 um from its
-  leaf buffer because no leaf lay within 30 um and 20 ps.
 - At 16 lanes `pcd_top` carries 18.9 frames/s of 4K, not 30; take
   `pcd_top_x32` for 30 (integration guide).
 - `ahb_reset`: the planted acknowledge-toggle fault is caught only by trials
