@@ -14,8 +14,9 @@ specification*.
 
 A second macro, ``pcd_top_x32``, is the same detector with 32 lanes for 4K at
 30 frames/s (section The derivative pcd_top_x32). Every figure measured on
-the layouts is from the release 2.0 pass (run record *Release 2.0 pass*),
-which built both macros from one commit and ended in SIGNOFF PASS for each,
+the layouts is from the closing pass of release 2.1 (run record *Closing
+pass of both levels*), which built both macros from one commit and ended in
+SIGNOFF PASS for each,
 and is kept in the two tables under Results of the last pass, which each new
 pass replaces.
 
@@ -336,7 +337,7 @@ What differs
    * - outline
      - 387.504 x 129.168 um, 50,053 um2
      - 398.844 x 132.948 um, 53,025.5 um2
-     - frozen outlines, sign-off goals, run record *Release 2.0 pass*
+     - frozen outlines, sign-off goals, run record *Closing pass of both levels*
    * - ``LANES`` register
      - 16
      - 32
@@ -346,34 +347,35 @@ What differs
      - 2,758 cycles per 1000 pixels
      - bench ``+test=workload``
    * - standard cells, placed
-     - 59,898, 8,000 um2
-     - 69,714, 9,330 um2
-     - sign-off, size, run record *Release 2.0 pass*
+     - 59,646, 7,984 um2
+     - 70,442, 9,389 um2
+     - sign-off, size, run record *Closing pass of both levels*
    * - power at the workload, typical corner
-     - 77.8 mW, of which 54.8 mW the SRAMs (estimate)
+     - 78.0 mW, of which 54.8 mW the SRAMs (estimate)
      - 85.0 mW, of which 55.0 mW the SRAMs (estimate)
-     - sign-off, power, run record *Release 2.0 pass*
+     - sign-off, power, run record *Closing pass of both levels*
    * - static drop, block alone, worst rail
      - 1.38%
      - 1.41%
-     - sign-off, ir, run record *Release 2.0 pass*
+     - sign-off, ir, run record *Closing pass of both levels*
    * - ``core_clk`` latency at SS
-     - 357 ps, skew 82.0 ps
-     - 380 ps, skew 110.4 ps
-     - sign-off, clocks, run record *Release 2.0 pass*
+     - 374 ps, skew 61.9 ps
+     - 387 ps, skew 82.8 ps
+     - sign-off, clocks, run record *Closing pass of both levels*
    * - Liberty timing at the ports
-     - SS model: ``pix_tvalid`` setup 65.2 ps, ``det_tready`` setup 33.1 ps, ``pix_tready`` clock to output 631.7 ps, ``det_tdata[0]`` 456.0 ps, ``ahb_hrdata[0]`` 211.5 ps (rising data)
-     - SS model: ``pix_tvalid`` setup 31.7 ps, ``det_tready`` setup -22.0 ps, ``pix_tready`` clock to output 602.5 ps, ``det_tdata[0]`` 543.0 ps, ``ahb_hrdata[0]`` 179.4 ps (rising data)
-     - ``make views`` and ``make views-readback``, run record *Release 2.0 pass*
+     - SS model: ``pix_tvalid`` setup 60.5 ps, ``det_tready`` setup 41.4 ps, ``pix_tready`` clock to output 689.9 ps, ``det_tdata[0]`` 514.7 ps, ``ahb_hrdata[0]`` 224.6 ps (rising data)
+     - SS model: ``pix_tvalid`` setup 59.2 ps, ``det_tready`` setup 12.3 ps, ``pix_tready`` clock to output 647.6 ps, ``det_tdata[0]`` 518.8 ps, ``ahb_hrdata[0]`` 188.9 ps (rising data)
+     - ``make views`` and ``make views-readback``, run record *Closing pass of both levels*
    * - scan chains
      - 8,234 flops, chains of 89 to 545
      - 9,094 flops, chains of 89 to 602
-     - own scan shift check, run record *Release 2.0 pass*
+     - own scan shift check, run record *Closing pass of both levels*
 
 The flow's pin placer sets each pin's position along its edge, and the two
 macros differ there: on every edge the order of the pins differs, and a pin
 lies up to 40 um from its place on the other macro (the placed databases of
-the release pass, read by pin). Take the positions from the LEF of the macro
+the release 2.0 pass, read by pin; not read again since the scan ports
+moved to the south end of the west edge on both). Take the positions from the LEF of the macro
 that you use. The outline of ``pcd_top_x32`` is 2.9% longer and 2.9% taller,
 and each macro's Liberty models give its own arcs, so time the top again with
 the macro taken. The constraints at the top stay the same.
@@ -422,7 +424,7 @@ on. Both levels have the same ports, pin edges and layers, and the table shows
 ``make views`` needs the flow's final database, so from a clean checkout it
 first runs the whole flow to the GDS. Run it with the ``PCD_THREADS`` that
 built the layout (the defaults, 7 for ``pcd_top`` and 8 for ``pcd_top_x32``,
-on the release 2.0 pass), because the thread count is
+on the closing pass), because the thread count is
 part of every stage's input hash and another count starts the flow again from
 synthesis. The views take their own thread count, ``VIEWS_THREADS`` (4 unless
 set). The command runs three OpenROAD sessions, one for the physical views and
@@ -436,12 +438,15 @@ The view SDC has no driving cell because the timing model would count the
 driver into every arc, so give your own drivers at the top.
 
 No sign-off check has been run on the views. The views of both macros from
-the release 2.0 pass were read back with ``make views-readback``: the names,
+the closing pass were read back with ``make views-readback``: the names,
 the outline, pin edges and layers and supply pins match the frozen outline,
 the floorplan and the database, M1 to M7 are obstructed over the whole
 outline with openings only at the pins, and the Liberty checks and delays of
-11 ports match the block's own timing without derates to within 10.3 ps at SS
-and 4.7 ps at FF (``pcd_top``) and 6.5 ps and 3.3 ps (``pcd_top_x32``).
+11 ports match the block's own timing without derates to within 7.5 ps at SS
+and 3.6 ps at FF (``pcd_top``) and 8.5 ps and 4.1 ps (``pcd_top_x32``); on
+the release 2.0 pass's views, 10.3 and 4.7 ps, and 6.5 and 3.3 ps. On the
+derivative's release 2.0 views the read-back failed, as it should, with
+``--inject size`` and ``--inject edge``.
 
 ``make views-readback`` takes ``PCD_LEVEL`` as well. It holds the LEF to the
 level's frozen outline as well as to the floorplan and the database, and
@@ -474,13 +479,13 @@ stand until memories with views at every corner replace the fakeram models.
 Results of the last pass
 ------------------------
 
-The figures below are from the release 2.0 pass (run record *Release 2.0
-pass*), which built both macros from commit 604861c in one ``make signoff``,
-and are replaced by each new pass. "Sign-off" is that pass's ``signoff run``
+The figures below are from the closing pass (run record *Closing pass of
+both levels*), which built both macros from commit af3a2be in one ``make
+signoff``, and are replaced by each new pass. "Sign-off" is that pass's ``signoff run``
 with ``--record``, whose figures the project keeps in ``runs/signoff.csv``,
 and "own checks" are the project's checks on the same final databases. Both
-macros ended in SIGNOFF PASS with 27 checks passed. One own check failed on
-``pcd_top`` (scan port links, in the table below).
+macros ended in SIGNOFF PASS with 27 checks passed, and every own check
+passed on both.
 
 .. list-table:: Timing and clocks
    :header-rows: 1
@@ -492,63 +497,63 @@ macros ended in SIGNOFF PASS with 27 checks passed. One own check failed on
      - limit
      - from
    * - setup slack, functional mode, SS / TT / FF
-     - +6.2 / +143.0 / +203.0 ps
-     - +24.7 / +149.8 / +212.9 ps
+     - +8.3 / +154.0 / +222.6 ps
+     - +10.5 / +132.3 / +198.4 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, functional mode, SS / TT / FF
-     - +31.8 / +10.9 / +1.4 ps; at FF ``scan_in[5]`` to ``u_frontend/u_row_store/bank_ce[1]/SI``
-     - +32.6 / +20.1 / +8.9 ps; at FF ``pix_tvalid`` to ``u_frontend/u_input_port/ev_stall``
+     - +31.6 / +22.9 / +13.2 ps; at FF a scan link into ``u_frontend/u_input_port/tail_data[7]/SI``
+     - +36.5 / +22.6 / +9.8 ps; at FF a scan link into ``g_lane[1].u_lane/shifted_pixels[45]/SI`` in the gather
      - 0 ps
      - sign-off, slack
    * - setup slack, shift mode, SS
-     - +2150 ps
-     - +2194 ps
+     - +2102 ps
+     - +2152 ps
      - 0 ps
      - sign-off, slack
    * - hold slack, shift mode, SS / TT / FF
-     - +31.8 / +10.9 / +1.4 ps
-     - +32.6 / +20.1 / +8.9 ps
+     - +31.6 / +22.9 / +13.2 ps
+     - +36.5 / +22.6 / +9.8 ps
      - 0 ps
      - sign-off, slack
    * - SRAM input and read paths at SS (estimate)
-     - +148.2 ps into the SRAMs from flops, +167.0 ps from their outputs
-     - +170.6 ps, +203.7 ps
+     - +184.2 ps into the SRAMs from flops, +195.9 ps from their outputs
+     - +181.7 ps, +238.3 ps
      - 0 ps
      - own STA on the sign-off SS SPEF, functional mode
    * - SRAM input hold at FF (estimate)
-     - +15.7 ps, weight bank ``addr_in[6]``
-     - +12.3 ps, row bank 3 ``addr_in[0]``
+     - +14.8 ps, level-0 list ``addr_in[6]``
+     - +15.2 ps, row bank 3 ``addr_in[3]``
      - 0 ps
      - own STA on the sign-off FF SPEF, functional mode
    * - ``core_clk`` mean clock arrival (latency), SS / TT / FF
-     - 357 / 265 / 213 ps
-     - 380 / 283 / 228 ps
+     - 374 / 278 / 224 ps
+     - 387 / 288 / 233 ps
      -
      - sign-off, clocks
    * - ``hclk`` mean clock arrival (latency), SS / TT / FF
-     - 123 / 87 / 68 ps
-     - 75 / 54 / 42 ps
+     - 143 / 101 / 78 ps
+     - 72 / 53 / 41 ps
      -
      - sign-off, clocks
    * - clock skew
-     - 82.0 ps; ``core_clk`` flops alone 85.0 ps (345.4 to 430.4 ps)
-     - 110.4 ps; ``core_clk`` flops alone 118.3 ps (355.7 to 474.0 ps)
+     - 61.9 ps; ``core_clk`` flops alone 67.3 ps (368.8 to 436.1 ps)
+     - 82.8 ps; ``core_clk`` flops alone 86.8 ps (381.1 to 467.9 ps)
      -
      - sign-off, clocks; own clock report
    * - port skew, ``core_clk``, functional / shift, SS
-     - 24.1 / 46.4 ps
-     - 23.4 / 64.6 ps
+     - 10.0 / 33.9 ps
+     - 21.1 / 51.6 ps
      - 45.5 / 250 ps
      - sign-off, clocks
    * - clock slew, worst at TT
-     - 33.6 ps, ``u_frontend/u_row_store/bank_ce[1]/CLK``
-     - 21.6 ps
+     - 27.9 ps, ``u_ahb_sub/ahb_hrdata[21]/CLK``
+     - 48.0 ps, ``u_reg_core/u_request_sync/q/CLK``
      - 60 ps
      - sign-off, clocks
    * - data slew, worst at SS
-     - 0.295 ns
      - 0.273 ns
+     - 0.279 ns
      - 0.32 ns
      - sign-off, electrical
 
@@ -562,7 +567,7 @@ macros ended in SIGNOFF PASS with 27 checks passed. One own check failed on
      - limit
      - from
    * - power at 1.1 GHz, workload, typical corner
-     - 77.8 mW
+     - 78.0 mW
      - 85.0 mW
      - none
      - sign-off, power
@@ -587,18 +592,18 @@ macros ended in SIGNOFF PASS with 27 checks passed. One own check failed on
      -
      - derived
    * - standard cells, placed
-     - 59,898
-     - 69,714
+     - 59,646
+     - 70,442
      -
      - sign-off, size
    * - LVT, RVT and SLVT cells
-     - 21,809 (36.4%), 38,079 (63.6%), 10 (0.02%)
-     - 25,661 (36.8%), 44,053 (63.2%), 0
+     - 21,980 (36.9%), 37,666 (63.1%), 0
+     - 25,767 (36.6%), 44,675 (63.4%), 0
      - SLVT 25%
      - own checks, SLVT count
    * - signal layers used
-     - M2 to M7, 477,690 um
-     - M2 to M7, 538,298 um
+     - M2 to M7, 480,739 um
+     - M2 to M7, 544,701 um
      - M1 to M7
      - sign-off, routing
    * - DRC, LVS, router markers
@@ -612,8 +617,8 @@ macros ended in SIGNOFF PASS with 27 checks passed. One own check failed on
      -
      - own checks, scan shift
    * - scan port links
-     - longest 163.9 um against 141.4 um between flops: **fails** the project's rule
-     - longest 138.1 um against 157.1 um: passes
+     - longest 76.2 um against 174.9 um between flops: passes
+     - longest 78.1 um against 158.9 um: passes
      - no longer than the longest flop link
      - own checks, scan links
    * - length and inversion of each chain
@@ -622,8 +627,8 @@ macros ended in SIGNOFF PASS with 27 checks passed. One own check failed on
      -
      - ``make views``
    * - views
-     - nine files, PASS in 311 s; read back with no structural fault in 190 s
-     - nine files, PASS in 380 s; read back with no structural fault in 223 s
+     - nine files, PASS in 264 s; read back with no structural fault in 154 s
+     - nine files, PASS in 311 s; read back with no structural fault in 171 s
      -
      - ``make views`` and ``make views-readback`` on the pass's final databases
    * - verdict

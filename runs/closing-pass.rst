@@ -228,6 +228,21 @@ layouts of this pass, and ``runs/congestion_m6_pcd_top_closing.png`` and
 (worst gcell 112.3% and 146.0%, 99th percentile 56.1% on both, global
 routing without overflow).
 
+Views and release check
+-----------------------
+
+After the pass, on the same databases in the same clone: ``make views`` and
+``make views-readback`` for each level (both levels side by side, 4 threads
+each): nine files PASS in 264 s and 311 s, read back with no structural
+fault in 154 s and 171 s; every port of the Liberty models lies within 7.5 ps
+at SS and 3.6 ps at FF of ``pcd_top`` timed without derates, and within 8.5
+and 4.1 ps for ``pcd_top_x32``. Then ``signoff run signoff/LEVEL.toml
+--release -j 7`` for both levels side by side: SIGNOFF PASS, 28 passed
+(record 21 of 21) on each, in 40 and 39 minutes; lock, frozen, antenna,
+rebuilt, levels and faults not applicable. The pass is released as release
+2.1. No sign-off check was run on the views, and the read-back's injected
+faults were not run again on these views.
+
 Not run or not checked
 ----------------------
 

@@ -10,134 +10,81 @@ AHB-Lite on their own clock. The block holds about 54,000 standard cells and
 seven SRAMs (five fakeram7_256x256, two fakeram7_256x32), and has 16 lanes.
 `pcd_top_x32` is the same block with 32 lanes for 4K at 30 frames/s, a second
 hard macro built from the same sources (section *pcd_top_x32*). Status:
-both macros are signed off from one `make signoff` in a clean clone at
-commit af3a2be, with every own check passing on both levels and the ECO's
-setup and hold margins met (section *Closing pass*, run record *Closing
-pass of both levels*). The latest release is 2.0 (tag `v2.0`), whose
-`pcd_top` missed two of the project's own targets that the closing pass
-meets (section *Release 2.0*).
+both macros are released as release 2.1 from one `make signoff` in a clean
+clone at one commit, with every own check passing on both levels and the
+ECO's setup and hold margins met (section *Release 2.1*, run record *Closing
+pass of both levels*).
 
-![pcd_top, final layout of the closing pass: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
+![pcd_top, final layout of release 2.1: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
 
-## Closing pass
+## Release 2.1
 
-One `make signoff` in a fresh clone at commit af3a2be built both levels side
-by side from synthesis to the GDS (`pcd_top` at 7 threads, `pcd_top_x32` at
-8, each detailed route at 12 threads, one at a time) and ran for each the
-whole `signoff run` with `--record` and the project's own checks, in 3 h 20
-min with a peak of 29.6 GB in use (30.5 GB with reports run beside it). It
-exited without an error. `signoff/pending` is empty; `signoff lock`: LOCK
-PASS; CI at af3a2be: 13 passed, 0 failed.
-
-| level | `make signoff` | own checks | setup at SS | hold at FF | SRAM input hold at FF (estimate) |
-|---|---|---|---|---|---|
-| `pcd_top` | SIGNOFF PASS, 27 passed | 7 passed | +8.3 ps | +13.2 ps | +14.8 ps |
-| `pcd_top_x32` | SIGNOFF PASS, 27 passed | 7 passed | +10.5 ps | +9.8 ps | +15.2 ps |
-
-Not applicable in each sign-off: lock, frozen, antenna, rebuilt, levels,
-faults and record (the clone had no lock beside it). The ECO's margins are
-5 ps of setup at SS and 6 ps of hold at FF (11 ps at the SRAM inputs); the
-ECO swapped no cell on either level. Against release 2.0, this pass closes
-`pcd_top`'s two misses: the scan port links (76.2 um against 174.9 um
-between flops, from 163.9 against 141.4 um) with the scan ports at the south
-end of the west edge, and the hold at FF (+13.2 ps, from +1.4 ps on a scan
-port path). The worst hold is now a link between flops: the moved ports
-shortened the port paths, and the ECO and the clock-tree stage choose the
-port budgets' reference register from their final clock arrivals, so that
-the ECO's hold figure equals sign-off's on both levels. Which of the two
-changes gained how much was not measured apart. No release has been cut
-from this pass.
-
-## Release 2.0
-
-Release 2.0 delivers both hard macros, `pcd_top` (16 lanes, 4K at 18.9
+Release 2.1 delivers both hard macros, `pcd_top` (16 lanes, 4K at 18.9
 frames/s) and `pcd_top_x32` (32 lanes, 4K at 30 frames/s), from one commit.
-It is the commit that adds this section, tagged `v2.0`. Both layouts come
-from one `make signoff` in a clean clone at commit 604861c (run record
-*Release 2.0 pass*): both levels side by side from synthesis to the GDS,
-followed for each by the whole `signoff run` with `--record` and the
-project's own checks. The commits from 604861c to the tag change documents
-and records only. The integration guide says which macro to take for which
-frame rate. After the tag, `flow/pins.tcl` holds the scan ports to the south
-end of the west edge, and the clock-tree stage and the ECO read the
-constraints again once their clock arrivals are final; the closing pass
-(above) ran with these changes.
+It is the commit that adds this section, tagged `v2.1`. Both layouts come
+from one `make signoff` in a clean clone at commit af3a2be (run record
+*Closing pass of both levels*): both levels side by side from synthesis to
+the GDS (`pcd_top` at 7 threads, `pcd_top_x32` at 8, each detailed route at
+12 threads, one at a time), followed for each by the whole `signoff run`
+with `--record` and the project's own checks, in 3 h 20 min with a peak of
+29.6 GB in use (30.5 GB with reports run beside it). It exited without an
+error. The views, their read-back and `signoff run --release` ran on the
+same databases after the pass. The commits from af3a2be to the tag change
+documents and records only. The integration guide says which macro to take
+for which frame rate.
 
 | level | `make signoff` | `signoff run --release` | own checks | views, read-back |
 |---|---|---|---|---|
-| `pcd_top` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed (record 21 of 21) | 6 passed, 1 failed (`scan_links`) | 9 files PASS in 311 s; no structural fault, 190 s |
-| `pcd_top_x32` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed (record 21 of 21) | 7 passed | 9 files PASS in 380 s; no structural fault, 223 s |
+| `pcd_top` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed (record 21 of 21), 40 min at `-j 7` | 7 passed | 9 files PASS in 264 s; no structural fault, 154 s |
+| `pcd_top_x32` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed (record 21 of 21), 39 min at `-j 7` | 7 passed | 9 files PASS in 311 s; no structural fault, 171 s |
+
+| margin | target | `pcd_top` | `pcd_top_x32` |
+|---|---|---|---|
+| setup at SS after the ECO | 5 ps | +8.3 ps | +10.5 ps |
+| hold at FF after the ECO | 6 ps | +13.2 ps | +9.8 ps |
+| SRAM input hold at FF (estimate) | 11 ps | +14.8 ps | +15.2 ps |
 
 Not applicable in each sign-off: lock, frozen, antenna, rebuilt, levels,
-faults and record (the clone had no lock beside it). `signoff lock` in the
-checkout: LOCK PASS. `signoff/pending` was empty at commit 604861c; it then
-held the `scan_links` miss until the closing pass. `make signoff` took 3 h 56 min, with a peak of
-30.5 GB of memory in use while only the pass and its views ran (35.3 GB with
-other work beside it).
+faults and record (the clone had no lock beside it). `signoff/pending` is
+empty; `signoff lock` in the checkout: LOCK PASS; CI (`.ci/run` in a fresh
+clone at af3a2be, empty HOME): 13 passed, 0 failed. The ECO swapped no cell
+on either level, and its setup and hold figures equal sign-off's within
+0.5 ps.
 
-Two results of this release miss the project's own targets, and both macros
-are released with them listed; the closing pass (above) meets both:
+Changed in this release against release 2.0:
 
-- `pcd_top`'s scan port links: the longest, 163.9 um from `scan_in[13]`,
-  is longer than the longest link between flops, 141.4 um, so the own
-  `scan_links` check fails. Release 1.2 had port links up to 438.0 um. The
-  scan ports sit at the north end of the west edge, 143.5 to 163.9 um from
-  the nearest `core_clk` flops. A probe with the scan ports held to the
-  south end of the west edge passed the rule on both levels at global
-  placement (76.3 um against 143.0 um).
-- `pcd_top`'s hold at FF: +1.4 ps on `scan_in[5]` to
-  `u_frontend/u_row_store/bank_ce[1]/SI`, under the ECO's 6 ps margin. The
-  ECO read that path at +11.7 ps and swapped nothing for hold: it read the
-  constraints before the routed wires, so the port budgets' reference
-  register was chosen from clock arrivals without them, 10 ps late at FF.
-  A rebuild elsewhere may land up to the measured spread (3.9 ps) lower,
-  which would be a hold violation.
+- `flow/pins.tcl` holds `scan_in` and `scan_out` to the first 28 um of the
+  west edge from the south corner. `pcd_top`'s longest scan port link fell
+  from 163.9 um, longer than any link between flops (141.4 um), to 76.2 um
+  against 174.9 um, so the own `scan_links` check passes on both levels.
+  The links between flops grew by 18% and 10%.
+- The ECO extracts the routed wires before it reads the constraints, and
+  the clock-tree stage reads them again after the tree's edits and its
+  parasitic estimate, so that the port budgets' reference register comes
+  from the final clock arrivals. On release 2.0 the ECO read `pcd_top`'s
+  worst hold at +11.7 ps where sign-off read +1.4 ps. Here the worst hold at
+  FF is a link between flops, +13.2 ps, and the ECO read the same. Which of
+  the two changes (ports and reference) gained how much was not measured
+  apart.
 
 | stage of the work (statement of work) | reached at | evidence |
 |---|---|---|
 | RTL release: bit-exact against the reference model, workload at the stated rate | `pcd_top`: 6ec034d (RTL freeze), changes 431a899 and 7dfa815; `pcd_top_x32`: RTL of 91b4cc5 | bench 16 of 16 items on each level; workload 86.6 and 88.3 cycles per pixel x lanes against 96 |
 | placed release: floorplan and pins held to the targets | every pass since c891c4c (`pcd_top`) and 91b4cc5 (`pcd_top_x32`), except the first pass of release 1.2 | own floorplan check and `signoff --early` on the placed databases |
-| signed-off macro | this release, both levels | SIGNOFF PASS on each, run record *Release 2.0 pass* |
-
-Changed in this release against release 1.2:
-
-- A second macro, `pcd_top_x32`, with 32 lanes, built from the same sources
-  with its own top, build folder, sign-off configuration, frozen RTL and
-  frozen outline (section *pcd_top_x32*).
-- Both levels stitch their scan chains in port order: the flops nearest the
-  scan ports end each chain, and the rest are cut into wedges around them.
-  The own `scan_links` check runs on both levels.
-- The functional constraints time `scan_en` as the shift mode does, so every
-  hold repair of the flow takes its paths. The derivative's first pass
-  missed shift-mode hold on it by 19.6 ps at FF; this pass has +8.9 ps.
-- The stitch and the chain reorder keep each synchronizer's two stages
-  together whether synthesis names the second stage `stage2` or `q`, and stop
-  on an unpaired first stage. The derivative's closure pass had ended a chain
-  on a first stage and failed `crossings`.
-- `make signoff` builds both levels side by side, each at its own pinned
-  thread count, with one detailed route at a time (12 threads) and each
-  sign-off behind the same lock, and keeps a memory trace and step times.
-- CI covers both levels, with `signoff --early` on the derivative's global
-  placement database, the first with its chains stitched.
-- `make views` and `make views-readback` take the level, every view is named
-  after it, and the read-back holds the LEF to the level's frozen outline.
-- The own SLVT check holds the share to the plan's 10%, inside the statement
-  of work's 25%.
+| signed-off macro | this release, both levels | SIGNOFF PASS on each, run record *Closing pass of both levels* |
 
 Spread between builds of one commit: runs of the flow on this machine repeat
 exactly at a fixed thread count. A rebuild of tag `v1.1` on another machine
 at 8 threads ended 4.2 ps lower in setup at SS and 3.9 ps lower in hold at
-FF. This release has not been rebuilt on another machine. Its setup at SS
-(+6.2 and +24.7 ps) is above the 5 ps ECO margin on both levels; its hold at
-FF is above the 6 ps margin on `pcd_top_x32` (+8.9 ps) and under it on
-`pcd_top` (+1.4 ps, above). The closing pass has not been rebuilt on another
-machine either: a rebuild 3.9 ps lower would leave `pcd_top_x32`'s hold at
-FF at 5.9 ps, met but 0.1 ps under the margin.
+FF. This release has not been rebuilt on another machine. At that spread its
+setup at SS would stay above the 5 ps margin on both levels, and its hold at
+FF above the 6 ps margin on `pcd_top`; `pcd_top_x32`'s would come to 5.9 ps,
+met but 0.1 ps under the margin.
 
 ## Targets and results
 
 Figures from the recorded sign-off runs and the own checks of the closing
-pass at commit af3a2be (run record *Closing pass of both levels*,
+pass of release 2.1 at commit af3a2be (run record *Closing pass of both levels*,
 `runs/signoff.csv`), unless a row names another run. Figures marked *estimate* rest on the typical-only SRAM Liberty
 (see below).
 
@@ -199,9 +146,9 @@ derivative pcd_top_x32* says what differs at its boundary.
 The RTL is frozen at the RTL of commit 91b4cc5 (64,233 cells and 22,477 um2 at
 synthesis with the `group_sum` mapping), and the outline is fixed at 398.844 x
 132.948 um (53,025.5 um2), held by the floorplan generator, the own floorplan
-check and the locked outline goal. It is signed off in release 2.0 and again
-on the closing pass with every own check passing (section *Targets and
-results*); the closing pass's final layout is in
+check and the locked outline goal. It is signed off in releases 2.0 and 2.1,
+in release 2.1 with every own check passing (section *Targets and results*);
+release 2.1's final layout is in
 `runs/pcd_top_x32_final.png`, and its M6 map from the global-route guides in
 `runs/congestion_m6_x32_closing.png` (release 2.0's in
 `runs/congestion_m6_x32_release2.png`).
@@ -258,7 +205,7 @@ limit) and the cells of paths under 5 ps of setup to a faster threshold
 voltage of the same footprint (flops, clock gates and clock buffers stay LVT),
 then the cells of paths under the hold margin at FF, launching flops included,
 to a slower one (`flow/eco_hold.tcl`), and then places the fillers. The
-release 2.0 pass ran `pcd_top` at 7 threads and `pcd_top_x32` at 8
+closing pass of release 2.1 ran `pcd_top` at 7 threads and `pcd_top_x32` at 8
 (`PCD_THREADS`, the defaults, part of each stage's input hash) and each
 detailed route at 12 (`PCD_ROUTE_THREADS`), and runs repeat exactly at fixed
 thread counts. `build/` holds every result and is never
@@ -311,10 +258,7 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 
 ## Open items and known weaknesses
 
-- The closing pass (commit af3a2be) is not a release: the views of release
-  2.0 (tag `v2.0`) come from a layout whose `pcd_top` missed two own
-  targets (section *Release 2.0*).
-- Neither pass has been rebuilt on another machine. At the spread of release
+- Neither release 2.0 nor 2.1 has been rebuilt on another machine. At the spread of release
   1.1's rebuild (3.9 ps in hold at FF), `pcd_top_x32`'s hold at FF on the
   closing pass (+9.8 ps) would come to 5.9 ps, 0.1 ps under the ECO's margin.
 - Input ports' hold lost 16.0 ps from global route to detailed route on
@@ -369,6 +313,13 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 
 ## History
 
+- Release 2.0 (tag `v2.0`, run record *Release 2.0 pass*, commit 604861c):
+  the first release of both levels from one `make signoff`, SIGNOFF PASS
+  with 27 checks and `--release` PASS with 28 on each, with port-order scan
+  chains and `scan_en` timed in the functional constraints. `pcd_top`
+  missed two own targets: its scan port links (163.9 um against 141.4 um
+  between flops) and the ECO's hold margin at FF (+1.4 ps against 6 ps, on
+  `scan_in[5]`, which the ECO had read at +11.7 ps).
 - Release 1.2 (tag `v1.2.1`, run record *Release 1.2, second pass*):
   `pcd_top` alone, SIGNOFF PASS with 27 checks and `--release` PASS, setup
   +9.7 ps at SS, hold +6.3 ps at FF, stripe chain order. Tag `v1.2` marks its
