@@ -364,8 +364,10 @@ next to the gather channel between ``u_row_bank0`` and ``u_row_bank1``. Up to
 release 2.0 the pin placer put them at the north end, 143 to 164 um from the
 nearest ``core_clk`` flops, and ``pcd_top`` failed the rule there (run record
 *Release 2.0 pass*). At the south end both levels passed it at global
-placement, with port links up to 77 um, but the links between flops grew by
-a third in all; no full pass has run with it yet. At the stitch the 30 ``core_clk`` units
+placement, with port links up to 77 um, and on the final layouts of release
+2.1 with 76.2 and 78.1 um against 174.9 and 158.9 um between flops; the
+links between flops grew by 18% and 10% against release 2.0 (run record
+*Closing pass of both levels*). At the stitch the 30 ``core_clk`` units
 nearest them become the chain ends, two for each chain, and the other flops
 are cut into 15 wedges around them, each run out and back in lanes up to 8 um
 wide. The ``hclk`` registers form chain 15. Once the clock tree is built, each
