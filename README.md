@@ -21,7 +21,7 @@ pass of both levels*).
 
 Release 2.1 delivers both hard macros, `pcd_top` (16 lanes, 4K at 18.9
 frames/s) and `pcd_top_x32` (32 lanes, 4K at 30 frames/s), from one commit.
-It is the commit that adds this section, tagged `v2.1`. Both layouts come
+Its tag is `v2.1`, on the last commit of the records that follow the pass. Both layouts come
 from one `make signoff` in a clean clone at commit af3a2be (run record
 *Closing pass of both levels*): both levels side by side from synthesis to
 the GDS (`pcd_top` at 7 threads, `pcd_top_x32` at 8, each detailed route at
