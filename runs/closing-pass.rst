@@ -219,6 +219,31 @@ release 2.0 pass and 2,889 and 3,049 with stripe order (release 1.2 and the
 derivative's first pass). The port link slews are from
 ``flow/scan_port_slew.tcl`` on sign-off's SS SPEF.
 
+Slew at SS of every port link, in ps: ``scan_in`` to the chain's first SI
+(in), and the last flop's QN to ``scan_out`` (out). The limit is 320 ps;
+stripe order had up to 134.4 ps on the derivative's first pass.
+
+=====  ========================  ========================
+chain  ``pcd_top`` in, out       ``pcd_top_x32`` in, out
+=====  ========================  ========================
+0      13.5, 54.8                66.5, 54.6
+1      48.7, 54.3                58.0, 53.0
+2      47.4, 54.8                49.7, 53.7
+3      15.0, 54.4                13.8, 55.6
+4      18.5, 53.3                51.6, 53.3
+5      43.1, 54.5                43.3, 54.7
+6      73.0, 52.7                79.7, 54.6
+7      13.1, 53.3                42.0, 55.5
+8      47.2, 53.3                43.5, 53.3
+9      17.1, 53.4                41.5, 53.5
+10     13.2, 55.2                41.9, 51.9
+11     45.0, 55.7                41.7, 57.8
+12     12.9, 53.9                47.3, 54.5
+13     13.8, 52.6                18.1, 54.3
+14     42.8, 55.4                44.6, 55.2
+15     55.2, 51.8                51.9, 51.0
+=====  ========================  ========================
+
 Pictures
 --------
 
