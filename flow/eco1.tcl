@@ -408,6 +408,86 @@ foreach name $eco_registers {
   lappend scan_report $line
 }
 
+# Repair the new logic on the placement estimate
+# Synthesis leaves the new gates at small drives, and among the old cells their nets are long:
+# pcd_top's first trial ended 243 ps short at SS after routing, on paths through six x1 gates. The
+# resizer may size and buffer only the new cells and their nets, since every start cell and every net
+# without a new pin is dont_touch. Cells that it adds or widens go to the nearest fill run.
+set_dont_use $::env(DONT_USE_CELLS)
+set new_names [dict create]
+foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+set touched_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set touched_nets [[$iterm getNet] getName] 1 }
+  }
+}
+set all_cells [get_cells *]
+set all_nets [get_nets *]
+if {[llength $all_cells] != [llength [$block getInsts]] || [llength $all_nets] != [llength [$block getNets]]} {
+  error "eco1: the timer sees [llength $all_cells] cells and [llength $all_nets] nets, the database [llength [$block getInsts]] and [llength [$block getNets]]"
+}
+set fixed_insts [lmap cell $all_cells { expr {[dict exists $new_names [get_full_name $cell]] ? [continue] : $cell} }]
+set fixed_nets [lmap net $all_nets { expr {[dict exists $touched_nets [get_full_name $net]] ? [continue] : $net} }]
+puts "eco1: [llength $fixed_insts] cells and [llength $fixed_nets] nets dont_touch for the repair"
+set_dont_touch $fixed_insts
+set_dont_touch $fixed_nets
+set eco_endpoints {}
+foreach name $eco_registers { lappend eco_endpoints $name/D }
+foreach entry $eco_reconnect { lappend eco_endpoints [lindex $entry 0]/[lindex $entry 1] }
+proc pcd_worst_eco {} {
+  upvar eco_endpoints eco_endpoints
+  set worst {}
+  foreach pin $eco_endpoints {
+    set slack [get_property [get_pins $pin] slack_max]
+    if {$slack eq "" || ![string is double $slack]} { error "eco1: no setup slack at $pin" }
+    if {$worst eq {} || $slack < [lindex $worst 0]} { set worst [list $slack $pin] }
+  }
+  return $worst
+}
+estimate_parasitics -placement
+lassign [pcd_worst_eco] worst worst_pin
+puts "eco1: worst setup slack at the ECO endpoints before repair [format %.1f $worst] ps at $worst_pin"
+repair_design
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
+unset_dont_touch $fixed_insts
+unset_dont_touch $fixed_nets
+
+# Place what the repair added or widened
+set size_report {}
+set to_place {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  if {![dict exists $start_masters $name]} {
+    lappend new_cells $inst
+    lappend size_report "$name added [$master getName]"
+    lappend to_place [list $inst $x $y]
+    continue
+  }
+  set old [dict get $start_masters $name]
+  if {$old eq [$master getName]} continue
+  if {![dict exists $new_names $name]} { error "eco1: the repair changed start cell $name" }
+  lappend size_report "$name $old [$master getName]"
+  if {[$master getWidth] > [[$db findMaster $old] getWidth]} {
+    lappend to_place [list $inst [expr {$x + [[$db findMaster $old] getWidth] / 2}] $y]
+  }
+}
+foreach entry $to_place {
+  lassign $entry inst x y
+  $inst setPlacementStatus NONE
+  pcd_place $inst $x $y
+}
+set replaced [llength $to_place]
+estimate_parasitics -placement
+lassign [pcd_worst_eco] worst worst_pin
+puts "eco1: [llength $size_report] new cells added or resized, $replaced placed again; worst setup slack at the ECO endpoints [format %.1f $worst] ps at $worst_pin"
+
 # Add hold buffers where the placement estimate leaves less than the margin
 # The margin covers the loss from the estimate to the routed extraction and the flow's 6 ps target at FF;
 # a Vt swap after routing can only slow a path by a few picoseconds.
@@ -512,47 +592,18 @@ puts "eco1: [dict size $crossing] nets have wires over the new cells; $ripped of
 set_thread_count $::env(NUM_CORES)
 global_route -end_incremental -congestion_report_file $out/eco1_congestion.rpt
 
-# Give the detailed router only the nets that lost their wires in the edit
-# It routes every net that has a global route, so the guides of the nets that keep their wires are
-# cleared; those wires then stand as they are, as obstacles to the new routes.
+# Remove the wires of the nets over the new cells; flow/eco1_route.tcl chooses what the detailed
+# router routes again
 dict for {name net} $crossing {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-# PCD_ECO_ROUTE=full leaves every global route in place, so that the detailed router routes the whole
-# layout again: the fallback when the router can't finish the ECO's nets alone.
-set route_mode [expr {[info exists ::env(PCD_ECO_ROUTE)] ? $::env(PCD_ECO_ROUTE) : "incremental"}]
-if {$route_mode ni {incremental full}} { error "eco1: PCD_ECO_ROUTE is $route_mode, not incremental or full" }
-set rerouted {}
-set kept 0
-if {$route_mode eq "full"} {
-  # Remove every signal wire, so that pin access and the route start from an empty layout as in the
-  # base level's route; with the old wires in place the router stopped on DRT-1231.
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    if {[llength [$net getGuides]]} { lappend rerouted [$net getName] }
-  }
-}
+set touched 0
 foreach net [$block getNets] {
-  if {$route_mode eq "full"} break
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getGuides]]} {
-      lappend rerouted [$net getName]
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "eco1: net [$net getName] has neither wires nor a global route"
-    }
-    continue
-  }
-  $net clearGuides
-  incr kept
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]]} { incr touched }
 }
-puts "eco1: route mode $route_mode, [llength $rerouted] nets to route, $kept nets keep their wires"
-set handle [open $out/rerouted.txt w]
-foreach name [lsort $rerouted] { puts $handle $name }
-close $handle
+puts "eco1: $touched nets without wires after the edit"
 # Write the lists that the sign-off configuration and the run record read
 set handle [open $out/removed.txt w]
 foreach item [lsort -index 0 [concat $removed $removed_fill]] { puts $handle [join $item " "] }
@@ -562,6 +613,9 @@ foreach inst $new_cells {
   lassign [$inst getLocation] x y
   puts $handle [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
+close $handle
+set handle [open $out/sized.txt w]
+foreach line $size_report { puts $handle $line }
 close $handle
 set handle [open $out/scan.txt w]
 foreach line $scan_report { puts $handle $line }
@@ -585,8 +639,9 @@ set handle [open $out/eco1.summary w]
 puts $handle "cells_added [llength $new_cells]"
 puts $handle "registers_added [llength $eco_registers]"
 puts $handle "hold_buffers [llength $hold_buffers]"
+puts $handle "cells_resized [llength $size_report]"
 puts $handle "cells_removed [llength $removed]"
 puts $handle "fill_removed [llength $removed_fill]"
-puts $handle "nets_routed [llength $rerouted]"
+puts $handle "nets_without_wires $touched"
 close $handle
 puts "eco1: [llength $new_cells] cells added, [llength $removed] removed, [llength $removed_fill] fill cells removed"

@@ -45,8 +45,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 # Rewrite a stamp only when the hash of its inputs changes, so that stages follow content and not dates
 define pcd_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(notdir $@)) changed"; fi
+	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; echo "flow: inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
 # Time a step as the flow's own steps are timed, on a line appended to its log (scripts/stage_times.py reads it)
@@ -296,8 +296,8 @@ ECO1_SOURCE_INPUTS = $(sort $(wildcard $(PCD_ROOT)/eco/$(ECO)/*.patch)) $(PCD_RO
 ECO1_SYNTH_INPUTS = $(PCD_ROOT)/build/$(ECO)/stamps/source.hash $(PCD_ROOT)/constraints/pcd_top_func.sdc \
   $(PCD_ROOT)/flow/config.mk $(PCD_ROOT)/flow/synth.tcl
 ECO1_APPLY_INPUTS = $(PCD_ROOT)/flow/backend.mk $(PCD_ROOT)/flow/eco1.tcl $(PCD_ROOT)/flow/eco1_route.tcl \
-  $(PCD_ROOT)/scripts/eco_plan.py
-ECO1_APPLY_SETTINGS = $(ROUTE_SETTINGS)
+  $(PCD_ROOT)/scripts/eco_plan.py $(PCD_ROOT)/scripts/eco_route.sh
+ECO1_APPLY_SETTINGS = $(ROUTE_SETTINGS) $(PCD_ECO_ROUTE_TRIES)
 ECO1_ECO_INPUTS = $(ECO_INPUTS)
 ECO1_FINISH_INPUTS = $(FINISH_INPUTS)
 
@@ -334,6 +334,8 @@ ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5
 # Hold the new cells to the flow's margin at FF plus this allowance on the placement estimate, which
 # reads hold a few picoseconds longer than the routed extraction.
 PCD_ECO_HOLD_ALLOWANCE ?= 10
+# Incremental route attempts before the whole layout is routed again (scripts/eco_route.sh)
+PCD_ECO_ROUTE_TRIES ?= 3
 $(ECO_BUILD)/apply.done: $(PCD_BUILD)/finish.done $(ECO_BUILD)/synth.done $(PCD_BUILD)/stamps/eco1-apply.hash
 	mkdir -p $(ECO_BUILD) $(ECO_RESULTS) $(PCD_BUILD)/logs/asap7/$(PCD_LEVEL)/$(ECO)
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
@@ -349,6 +351,8 @@ $(ECO_BUILD)/apply.done: $(PCD_BUILD)/finish.done $(ECO_BUILD)/synth.done $(PCD_
 	@cat $(ECO_BUILD)/eco1.summary
 	@echo "flow: $(PCD_LEVEL) $(ECO) waits for the detailed-routing lock $(PCD_ROUTE_LOCK) at $$(date -u +%H:%M:%S)"
 	flock $(PCD_ROUTE_LOCK) sh -c 'echo "flow: $(PCD_LEVEL) $(ECO) routes from $$(date -u +%H:%M:%S)"; \
+	  $(PCD_ROOT)/scripts/eco_route.sh $(PCD_BUILD)/logs/asap7/$(PCD_LEVEL)/$(ECO)/5_9_eco1_route.log \
+	  $(ECO_BUILD)/route_rip.txt $(PCD_ECO_ROUTE_TRIES) \
 	  $(PCD_TIME_ECO)/5_9_eco1_route.log $(ORFS_BACK_ECO) NUM_CORES=$(PCD_ROUTE_THREADS) \
 	  RUN_SCRIPT=$(PCD_ROOT)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_9_eco1_route PCD_OUT=$(ECO_BUILD) run'
 	@test -s $(ECO_RESULTS)/5_2_route_dr.odb || { echo "flow: ERROR: eco1_route.tcl wrote no 5_2_route_dr.odb"; exit 1; }

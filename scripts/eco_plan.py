@@ -224,6 +224,7 @@ class Flat:
     def __init__(self, modules, top, cells):
         self.cells = cells
         self.parent = {}
+        self.support_memo = {}
         self.inputs = {}            # (instance path/, port bit) -> net
         self.instances = {}         # flat name -> (cell type, {pin: net})
         self.ports = {}             # top port bit -> net
@@ -235,6 +236,7 @@ class Flat:
         self.walk(modules, top_module, "", {})
         self.inputs = {key: self.find(net) for key, net in self.inputs.items()}
         self.input_of = {(key[0], net): key[1] for key, net in self.inputs.items()}
+        self.input_ports = {net: port for port, net in self.ports.items() if self.port_directions[port] == "input"}
         self.drivers = {}
         self.loads = {}
         for name, (cell_type, pins) in self.instances.items():
@@ -246,6 +248,37 @@ class Flat:
                     self.drivers[root] = (name, pin)
                 else:
                     self.loads.setdefault(root, []).append((name, pin))
+
+    def support(self, net):
+        """Registers, macros and input ports that a net depends on."""
+        memo = self.support_memo
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                port = self.input_ports.get(current)
+                memo[current] = frozenset([f"port:{port}"]) if port else frozenset()
+                stack.pop()
+                continue
+            name, _ = driver
+            cell_type, pins = self.instances[name]
+            cell = self.cells[cell_type]
+            if cell.sequential:
+                memo[current] = frozenset([f"reg:{name}"])
+                stack.pop()
+                continue
+            inputs = [pins[pin] for pin in pins if cell.pins.get(pin) == "input"]
+            pending = [net_in for net_in in inputs if net_in not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[current] = frozenset().union(*(memo[net_in] for net_in in inputs))
+            stack.pop()
+        return memo[net]
 
     def find(self, net):
         self.parent.setdefault(net, net)
@@ -480,17 +513,46 @@ def main():
         return None
 
     # Nets by value within each changed module
+    # A module that only the patched RTL has is imported into the nearest module that the layout has
+    base_scopes = {""}
+    for name in base.instances:
+        parts = name.split("/")[:-1]
+        for depth in range(1, len(parts) + 1):
+            base_scopes.add("/".join(parts[:depth]) + "/")
+
     def scope_of(instance):
-        return instance.rsplit("/", 1)[0] + "/" if "/" in instance else ""
+        scope = instance.rsplit("/", 1)[0] + "/" if "/" in instance else ""
+        while scope not in base_scopes:
+            scope = scope[:-1].rsplit("/", 1)[0] + "/" if "/" in scope[:-1] else ""
+        return scope
 
     scopes = sorted({scope_of(name) for name, _ in targets} | {scope_of(name) for name in new_registers})
-    by_value = {scope: {} for scope in scopes}
+    base_by_scope = {}
     for net, driver in base.drivers.items():
-        scope = scope_of(driver[0])
-        if scope in by_value and net in base_values:
-            target = final_net(net)
-            if target is not None:
-                by_value[scope].setdefault(base_values[net], target)
+        base_by_scope.setdefault(scope_of(driver[0]), []).append(net)
+    by_value = {}
+
+    def values_in(scope):
+        if scope not in by_value:
+            by_value[scope] = {}
+            for net in base_by_scope.get(scope, []):
+                if net in base_values:
+                    target = final_net(net)
+                    if target is not None:
+                        by_value[scope].setdefault(base_values[net], []).append((net, target))
+        return by_value[scope]
+
+    # A net of the layout stands for a patched net only with the same value and the same support:
+    # random patterns alone matched a net that also read stripe_open, whose OR terms are one in
+    # nearly every pattern.
+    def match(scope, net, value):
+        for base_net, target in values_in(scope).get(value, []):
+            if base.support(base_net) == patched.support(net):
+                return target
+        return None
+
+    for scope in scopes:
+        values_in(scope)
     print(f"eco_plan: changed modules {' '.join(scope.rstrip('/') or '(top)' for scope in scopes)}", flush=True)
 
     # Import the cone of each target from the patched netlist, reusing every net that the layout has
@@ -525,15 +587,23 @@ def main():
             return {"final": target}
         activity = bin(value).count("1") if value is not None else 0
         active = MIN_ACTIVITY <= activity <= PATTERN_BITS - MIN_ACTIVITY
-        if value in by_value[scope] and active and not depends_on_new(net):
-            reused[by_value[scope][value]] = reused.get(by_value[scope][value], 0) + 1
-            return {"final": by_value[scope][value]}
+        target = match(scope, net, value) if active and not depends_on_new(net) else None
+        if target is not None:
+            reused[target] = reused.get(target, 0) + 1
+            return {"final": target}
         if driver is None:
             raise ValueError(f"net {net} has no driver and no match in the layout")
         name, pin = driver
         if scope_of(name) != scope:
+            # An unchanged output of a module inside this one: the same function in that module
+            if not depends_on_new(net):
+                target = match(scope_of(name), net, value) if active else None
+                if target is not None:
+                    reused[target] = reused.get(target, 0) + 1
+                    return {"final": target}
+                raise ValueError(f"net {net} of {scope} is driven from {name}, outside the module, and has no match")
             # A new output of another changed module: import it there
-            if not depends_on_new(net) or scope_of(name) not in by_value:
+            if scope_of(name) not in scopes:
                 raise ValueError(f"net {net} of {scope} is driven from {name}, outside the module")
             scope = scope_of(name)
         cell_type, pins = patched.instances[name]
@@ -543,7 +613,7 @@ def main():
         if re.match(r"BUFx\d", cell_type) and set(pins) == {"A", "Y"}:
             return source(pins["A"], scope)
         new_net(net)
-        instance = f"{scope}{args.prefix}{name[len(scope):].strip('_')}"
+        instance = f"{scope}{args.prefix}{name[len(scope):].replace('/', '_').strip('_')}"
         connections = {pin: {"new": nets_new[net]}}
         cells_new[instance] = {"master": cell_type, "connections": connections, "origin": name}
         for input_pin, input_net in pins.items():

@@ -1,6 +1,6 @@
 diff -ru a/rtl/pcd_control.sv b/rtl/pcd_control.sv
---- a/rtl/pcd_control.sv	2026-12-26 00:39:05.083373499 +0000
-+++ b/rtl/pcd_control.sv	2026-12-26 00:39:05.301129964 +0000
+--- a/rtl/pcd_control.sv	2026-12-26 05:51:46.366438971 +0000
++++ b/rtl/pcd_control.sv	2026-12-26 05:51:46.372813098 +0000
 @@ -34,6 +34,8 @@
    input  logic [31:0] cfg_thresh_l2,
    input  logic [31:0] cfg_thresh_l1,
@@ -20,8 +20,8 @@ diff -ru a/rtl/pcd_control.sv b/rtl/pcd_control.sv
      .l2_rows            (l2_rows),
      .l2_words           (l2_words),
 diff -ru a/rtl/pcd_reg_core.sv b/rtl/pcd_reg_core.sv
---- a/rtl/pcd_reg_core.sv	2026-12-26 00:39:05.084089241 +0000
-+++ b/rtl/pcd_reg_core.sv	2026-12-26 00:39:05.300629495 +0000
+--- a/rtl/pcd_reg_core.sv	2026-12-26 05:51:46.367045508 +0000
++++ b/rtl/pcd_reg_core.sv	2026-12-26 05:51:46.373063157 +0000
 @@ -27,6 +27,8 @@
    output logic [31:0]  cfg_thresh_l2,
    output logic [31:0]  cfg_thresh_l1,
@@ -109,8 +109,8 @@ diff -ru a/rtl/pcd_reg_core.sv b/rtl/pcd_reg_core.sv
          5'h11: register_value = counter[1];
          5'h12: register_value = counter[2];
 diff -ru a/rtl/pcd_scheduler.sv b/rtl/pcd_scheduler.sv
---- a/rtl/pcd_scheduler.sv	2026-12-26 00:39:05.084381039 +0000
-+++ b/rtl/pcd_scheduler.sv	2026-12-26 00:39:05.300907397 +0000
+--- a/rtl/pcd_scheduler.sv	2026-12-26 05:51:46.367297311 +0000
++++ b/rtl/pcd_scheduler.sv	2026-12-26 05:51:50.091698259 +0000
 @@ -6,6 +6,8 @@
  
    // Front end
@@ -120,23 +120,25 @@ diff -ru a/rtl/pcd_scheduler.sv b/rtl/pcd_scheduler.sv
    input  logic        input_done,
    input  logic [9:0]  l2_rows,
    input  logic [2:0]  l2_words,
-@@ -78,9 +80,15 @@
+@@ -78,9 +80,17 @@
    logic [15:0] detection_count_high;
    logic        detection_carry;
    logic        end_of_stripe;
-+  logic [3:0]  stripe_count;
-+  logic [3:0]  stripe_following;
++  logic [2:0]  stripe_following;
  
    assign control_idle = ~stripe_active;
  
-+  // Number stripes within the frame; a count of 0 means 8
-+  assign stripe_count     = {cfg_frame_stripes == 3'd0, cfg_frame_stripes};
-+  assign stripe_following = {1'b0, stripe_number} + 4'd1;
++  // Number stripes within the frame
++  pcd_stripe_next u_stripe_next (
++    .number        (stripe_number),
++    .frame_stripes (cfg_frame_stripes),
++    .following     (stripe_following)
++  );
 +
    // Follow the level-2 scan
    logic [7:0] scan_x;
    logic [9:0] scan_y;
-@@ -440,9 +448,12 @@
+@@ -440,9 +450,12 @@
        stripe_number <= '0;
      end else if (stripe_open) begin
        stripe_active <= 1'b1;
@@ -146,13 +148,35 @@ diff -ru a/rtl/pcd_scheduler.sv b/rtl/pcd_scheduler.sv
      end else if (end_of_stripe) begin
        stripe_active <= 1'b0;
 -      stripe_number <= stripe_number + 3'd1;
-+      stripe_number <= stripe_following >= stripe_count ? 3'd0 : stripe_following[2:0];
++      stripe_number <= stripe_following;
      end
    end
  
+@@ -553,3 +566,21 @@
+   );
+ 
+ endmodule
++
++// Number of the following stripe within the frame
++// The comparison is a module of its own, so that synthesis keeps it off the path from stripe_open
++// and end_of_stripe, which arrive late, to stripe_number. A count of 0 means 8.
++module pcd_stripe_next (
++  input  logic [2:0] number,
++  input  logic [2:0] frame_stripes,
++  output logic [2:0] following
++);
++
++  logic [3:0] count;
++  logic [3:0] sum;
++
++  assign count     = {frame_stripes == 3'd0, frame_stripes};
++  assign sum       = {1'b0, number} + 4'd1;
++  assign following = sum >= count ? 3'd0 : sum[2:0];
++
++endmodule
 diff -ru a/rtl/pcd_top.sv b/rtl/pcd_top.sv
---- a/rtl/pcd_top.sv	2026-12-26 00:39:05.084786219 +0000
-+++ b/rtl/pcd_top.sv	2026-12-26 00:39:05.301319710 +0000
+--- a/rtl/pcd_top.sv	2026-12-26 05:51:46.367441531 +0000
++++ b/rtl/pcd_top.sv	2026-12-26 05:51:46.373512119 +0000
 @@ -138,6 +138,8 @@
    logic [31:0]  cfg_thresh_l2;
    logic [31:0]  cfg_thresh_l1;
