@@ -335,7 +335,9 @@ ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5
 # reads hold a few picoseconds longer than the routed extraction.
 PCD_ECO_HOLD_ALLOWANCE ?= 10
 # Incremental route attempts before the whole layout is routed again (scripts/eco_route.sh)
-PCD_ECO_ROUTE_TRIES ?= 3
+# The incremental route of ECO 1 stopped twice on DRT-1231 and then held at 183 spacing violations on
+# M1 and M2 on pcd_top, so the ECO routes the whole layout again on its kept placement.
+PCD_ECO_ROUTE_TRIES ?= 0
 $(ECO_BUILD)/apply.done: $(PCD_BUILD)/finish.done $(ECO_BUILD)/synth.done $(PCD_BUILD)/stamps/eco1-apply.hash
 	mkdir -p $(ECO_BUILD) $(ECO_RESULTS) $(PCD_BUILD)/logs/asap7/$(PCD_LEVEL)/$(ECO)
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*

@@ -5,7 +5,8 @@
 # The command runs flow/eco1_route.tcl and writes its log to LOG. When it fails on DRT-1231 (a pin
 # without an access point), the pin goes into RIP_LIST, whose nets the next attempt routes again with
 # the ECO's nets. After TRIES such attempts the last one routes the whole layout again
-# (PCD_ECO_ROUTE=full). Any other failure, or a stop at a pin that is already listed, ends the stage.
+# (PCD_ECO_ROUTE=full); with TRIES at 0 the first attempt does. Any other failure, or a stop at a pin
+# that is already listed, ends the stage.
 set -u
 log=$1
 rip=$2
@@ -14,6 +15,7 @@ shift 3
 : > "$rip"
 attempt=1
 mode=incremental
+if [ "$tries" -eq 0 ]; then mode=full; fi
 while :; do
   echo "eco_route: attempt $attempt, route mode $mode, from $(date -u +%H:%M:%S)"
   if PCD_ECO_ROUTE=$mode "$@"; then
