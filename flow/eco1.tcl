@@ -421,9 +421,16 @@ foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 set touched_nets [dict create]
+set loaded_nets [dict create]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { dict set touched_nets [[$iterm getNet] getName] 1 }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isOutputSignal]} {
+      dict set touched_nets [$net getName] 1
+    } else {
+      dict lappend loaded_nets [$net getName] $iterm
+    }
   }
 }
 set all_cells [get_cells *]
@@ -452,10 +459,46 @@ proc pcd_worst_eco {} {
 estimate_parasitics -placement
 lassign [pcd_worst_eco] worst worst_pin
 puts "eco1: worst setup slack at the ECO endpoints before repair [format %.1f $worst] ps at $worst_pin"
-repair_design
+# Routed wires of the new nets came out longer than the estimate: a new flop's output on
+# pcd_top_x32 read 345 ps of slew against the 320 ps limit after routing, so keep a fifth in hand.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
 unset_dont_touch $fixed_insts
 unset_dont_touch $fixed_nets
+
+# Give the new loads of an old net a buffer of their own where the net's slew runs high
+# The resizer can't buffer these nets, whose old loads are dont_touch, and on pcd_top_x32 the
+# address bit that the new read decode joined read 322 ps at FF after routing.
+set split_limit 256.0
+set split_master [lindex [get_lib_cells BUFx4_ASAP7_75t_R] 0]
+set splits 0
+dict for {name iterms} $loaded_nets {
+  if {[dict exists $touched_nets $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew eq "" || ![string is double $slew]} { error "eco1: no slew at a load of $name" }
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst <= $split_limit} continue
+  set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer_name "eco1_split_$splits"
+  insert_buffer -buffer_cell $split_master -net [get_nets $name] -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $iterms] / 1000.0}] [expr {$sum_y / [llength $iterms] / 1000.0}]] \
+    -buffer_name $buffer_name -net_name "${buffer_name}_net"
+  puts "eco1: $name reads [format %.1f $worst] ps of slew, so its [llength $iterms] new loads get $buffer_name"
+  incr splits
+}
 
 # Place what the repair added or widened
 set size_report {}
