@@ -253,17 +253,17 @@ RTL, the flow's ECO and scan scripts and the sign-off command's help on
      - The locked bench fails on the patched RTL: its protocol run lists 0x0034 as unmapped, and with a reset value of 7 the malformed run's ten stripes would be numbered 0 to 6, 0, 1, 2.
      - serious
      - The reset value is 0, which counts as 8. The ECO's bench is a patch on a copy (``eco/eco1/bench.patch``), the locked bench is not edited.
-     - ``signoff lock``: LOCK PASS. Both ECO configurations pass ``lock``, ``design`` and ``bench`` (12 runs, 19.2 s and 12.3 s), coverage (99.41% lines and 98.58% branches; 99.75% and 99.29%) and mutants (29 of 30, 20 of 20 on both). The nine released cases regenerate unchanged; only the new case ``frames`` is added. On the unpatched RTL the patched bench fails the ``protocol`` and ``control`` runs.
+     - ``signoff lock``: LOCK PASS. Both ECO configurations pass ``lock``, ``design`` and ``bench`` (12 runs, 19.2 s and 12.3 s), coverage (99.41% lines and 98.58% branches; 99.75% and 99.29%) and mutants (29 of 30, 20 of 20 on both). The nine released cases regenerate unchanged; only the new case ``frames`` is added. On the unpatched RTL the patched bench fails the ``protocol`` and ``control`` runs. The same figures came out again after the wrap comparison moved into a module of its own.
    * - E3
      - The ECO removes at least the drivers of ``stripe_number``'s D pins and of read data bits 2:0, and ``frozen`` placement counts every removed start cell.
      - serious
      - ``flow/eco1.tcl`` writes the removed cells, which the ECO configuration includes under ``except`` with the reason.
-     - Sign-off ``frozen`` on each ECO level (run record *ECO 1*).
+     - Sign-off ``frozen`` on each ECO level: passed on both second-pass layouts with 66 and 81 removed cells listed and no start cell moved (run record *ECO 1*, section Second pass).
    * - E4
      - A new flop that takes the request's write data can be stitched onto chain 15 of ``hclk``, which the shift constraints cut from ``core_clk``, or across the falling-arrival order of a ``core_clk`` chain.
      - serious
      - Every new flop joins a ``core_clk`` chain (0 to 14) between two flops whose clock arrivals bracket its own, never between a synchronizer's two stages, and hold under the margin gets a buffer before routing.
-     - Own scan shift check through every chain of each ECO level's netlist, and sign-off ``crossings`` (run record *ECO 1*); the chain, neighbours and arrivals of each new flop are listed there.
+     - Own scan shift check through every chain of each ECO level's netlist (16 chains, 8,241 and 9,101 flops on the second-pass layouts), and sign-off ``crossings`` (passed on both); the chain, neighbours and arrivals of each new flop are listed in run record *ECO 1*.
    * - E5
      - A stripe whose first beat waits when ``CTRL.EN`` is cleared is dropped, and every later stripe number is off by one.
      - serious

@@ -265,10 +265,218 @@ The check leaves fill cells out, so the edit now lists only the removed logic
 Placement, pins, pin order, outline and ports kept every start cell, and the
 count of rerouted nets is the full re-route's.
 
+Second pass
+-----------
+
+The trials above were superseded. The second pass ran in the same clone with
+the ECO scripts of commit c9d2d4a and the route default of commit dce8223.
+
+False matches in the planner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path report of a first edit with the new repair step showed an input of a
+new gate of the wrap comparison taken from the layout net
+``u_control/u_scheduler/_1685_``. That net is
+``NAND(stripe_number[1].QN, stripe_open | stripe_number[0].QN | ...)``, so it
+also reads the stripe opening, yet it held the same value as ``stripe_number[1]``
+on all 2,048 patterns, because its OR term is one in nearly every random
+pattern. The planner now accepts a layout net for a patched net only when both
+read the same registers, macros and ports (``scripts/eco_plan.py``). With that
+rule ``pcd_top_x32``'s plan grew from 118 to 177 new gates and ``pcd_top``'s
+kept 134. The trials above were planned before the rule, and their equivalence
+was never checked, so their layouts may differ from the patched RTL.
+
+Wrap comparison and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch now computes the following stripe number in a module of its own
+(``pcd_stripe_next`` in the scheduler's file). Synthesis keeps modules, so the
+late ``stripe_open`` and ``end_of_stripe`` terms stay at the register's input
+and the comparison reads only ``stripe_number`` and the frame count. The bench
+and its cases are unchanged by this, and both configurations passed ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` again with the same figures
+as above. Whether the module alone, without the planner's rule, would have
+removed the late path was not tried.
+
+The edit then repairs the new logic on the placement estimate. It marks every
+start cell and every net without a new pin ``dont_touch`` and runs
+``repair_design`` and ``repair_timing -setup`` (20 ps margin), and places what
+the resizer added or widened in the nearest fill run. A first version sized the
+new gates by its own loop of ``swapMaster`` calls and read 20 to 100 ps too
+optimistic, because the estimate of a net is dropped when a cell on it changes
+master. Worst setup slack at the ECO's endpoints (the new flops and the changed
+register inputs) at SS by the placement estimate:
+
+======================================  ===========================  ===========================
+edit                                    ``pcd_top``                  ``pcd_top_x32``
+======================================  ===========================  ===========================
+old RTL patch, planner without the      -273.6 ps                    -332.6 ps
+support rule
+new RTL patch, planner without the      -258.5 ps                    -234.9 ps
+support rule
+new RTL patch and planner, before       +19.1 ps                     -65.9 ps
+repair                                  (``stripe_number[2]``)       (``acknowledge_rdata[1]``)
+after repair                            +20.4 ps, 3 buffers          +20.5 ps, 6 buffers and 2
+                                                                     cells resized
+======================================  ===========================  ===========================
+
+The edit on each level:
+
+=========================================  ===================  ===================
+figure                                     ``pcd_top``          ``pcd_top_x32``
+=========================================  ===================  ===================
+cells added                                145                  190
+new flops                                  7                    7
+hold buffers                               1                    0
+cells of the old logic removed             66                   81
+fill cells removed                         196                  275
+nets over the new cells routed again       417                  427
+nets without wires after the edit          689                  782
+=========================================  ===================  ===================
+
+``signoff run --only equiv`` on a scratch configuration that reads the edit's
+database (``5_9_eco1_grt.odb``) passed on both levels (6 of 6 items, 40 s and
+49 s), so the edited netlists equal the patched RTL with ``scan_en`` and
+``test_mode`` low. The own checks on netlists written from the same databases
+passed 7 of 7 on ``pcd_top`` and 6 of 7 on ``pcd_top_x32``, where the floorplan
+check stopped for want of the Vt-swap ECO's list, which did not exist yet.
+Scan shift ran through every chain with the new flops (8,241 and 9,101 flops).
+
+Incremental route
+~~~~~~~~~~~~~~~~~
+
+``flow/eco1_route.tcl`` now chooses the nets itself, and ``scripts/eco_route.sh``
+starts it again when the router stops on ``DRT-1231``, with the net of the named
+pin routed again too. On ``pcd_top`` (689 nets, 12 threads):
+
+=======  ===================================  =================================================
+attempt  nets routed                          result
+=======  ===================================  =================================================
+1        689                                  3,666 violations after iteration 0, 397 after
+                                              iteration 1, then ``DRT-1231`` at
+                                              ``hidden_first[76]/SE`` (26 min)
+2        690 (its scan-enable net added)      3,726, 430, then ``DRT-1231`` at
+                                              ``u_reg_core/counter[6][0]/SE`` (28 min)
+3        691                                  3,716, 409, 281, 185, and 183 from iteration 4
+                                              to 7, all metal spacing (69 on M1, 113 on M2,
+                                              1 on M3); stopped by hand after 38 min
+=======  ===================================  =================================================
+
+Both stops name a scan-enable pin of a net that the edit did not touch, whose
+wires the router would have had to move. The spacing violations that stayed
+lie on M1, where no net is routed, and on M2, so they are between pin shapes,
+via landings and the kept wires; the router did not write them out, since it
+writes its report only at the end. The ECO therefore routes the whole layout
+again by default (``PCD_ECO_ROUTE_TRIES`` = 0), on the kept placement.
+
+Full re-route, Vt-swap ECO and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's edit was routed again in whole (``PCD_ECO_ROUTE=full``, 12
+threads, one level at a time), then went through the release's Vt-swap ECO,
+fill and GDS:
+
+=========================================  ===========================  ===========================
+figure                                     ``pcd_top``                  ``pcd_top_x32``
+=========================================  ===========================  ===========================
+route session                              52 min (07:51 to 08:43)      53 min (08:43 to 09:36)
+detailed router, time and peak             48 min 35 s, 27.3 GB         49 min 18 s, 31.2 GB
+violations, antenna violations             0, 0                         0, 0
+wire length                                484,027 um                   551,891 um
+Vt-swap ECO: setup at SS before, after     +9.7, +9.7 ps (1 swap for    -48.7, +12.1 ps (23 swaps)
+                                           slew)
+hold at FF                                 +13.3 ps                     +11.5 ps
+slew over 320 ps after the ECO             0                            7 pins
+=========================================  ===========================  ===========================
+
+``pcd_top_x32``'s route left the ECO's logic slower than the estimate had it:
+the new flop ``pending_frame_stripes[2]`` drives gates 110 um apart from one
+x1 output, and its net read 345.5 ps of slew after the route, and the address
+bit ``request_address[2]``, which the new read decode joined, 322.5 ps at FF.
+The sign-off runs (``signoff run`` without ``--record``, 8 and 7 threads, in
+the same clone):
+
+=========================================  ===========================  ===========================
+figure                                     ``pcd_top_eco1``             ``pcd_top_x32_eco1``
+=========================================  ===========================  ===========================
+verdict                                    FAIL: 28 passed, failed      FAIL: 26 passed, failed
+                                           ``record``                   ``electrical``, ``goals``,
+                                                                        ``record``
+time                                       40 min 23 s                  47 min 39 s
+setup at SS, TT, FF                        +9.7, +160.5, +225.0 ps      +12.2, +139.5, +205.0 ps
+hold at SS, TT, FF (both modes)            +30.6, +22.1, +13.4 ps       +31.8, +20.7, +11.4 ps
+SRAM input hold at FF (own STA, estimate)  +14.5 ps                     +14.9 ps
+clock skew, clock slew                     61.6 ps, 26.9 ps             83.8 ps, 47.2 ps
+power, IR drop                             78.0 mW, 1.38%               85.0 mW, 1.41%
+placed cells, wire                         59,725, 484,027 um           70,551, 551,891 um
+cells added, removed, resized, moved       145, 66, 1, 0                190, 81, 16, 0
+nets rerouted                              29,092                       35,694
+=========================================  ===========================  ===========================
+
+``record`` fails on both because these runs were made without ``--record``,
+which is kept for the pass from a clean clone. ``pcd_top_x32_eco1`` failed
+``electrical``::
+
+    fail slew/func/SS: 7 pins over; worst u_reg_core/eco1_7820/B 0.3474 ns (at most 0.32),
+      u_reg_core/eco1_6618/A1 0.3468 ns (at most 0.32)
+    fail slew/func/FF: 2 pins over; worst u_reg_core/_4533_/A 0.3225 ns (at most 0.32),
+      u_reg_core/place17618/A 0.3224 ns (at most 0.32)
+
+and ``goals`` on the bound of 1,000 rerouted nets, which both configurations
+had then. The bounds now stand at 32,000 and 39,000, about a tenth over the
+counts of these routes (``pcd_top`` changed 29,094 nets in the first full
+re-route too).
+
+The own checks on the final layouts passed 7 of 7 on ``pcd_top`` (scan shift
+through 16 chains and 8,241 flops, lockstep against the patched RTL, four-state,
+gather latency, SLVT, floorplan, scan links) and 7 of 7 on ``pcd_top_x32``
+(9,101 flops). SLVT was 0 cells on ``pcd_top`` and 0.01% on ``pcd_top_x32``.
+
+.. figure:: eco1_pcd_top.png
+
+   ``pcd_top`` after the second pass, with the ECO's 138 gates (black) and 7
+   flops (yellow) marked, each mark 2.4 um across.
+
+.. figure:: eco1_pcd_top_x32.png
+
+   ``pcd_top_x32`` after the second pass, marked in the same way (183 gates
+   and 7 flops).
+
+The register core of each level lies along the north edge, and the new gates
+of the read decode follow it; those of the stripe numbering sit with the
+scheduler in the north-east, and a column of them runs south through the front
+end, where the stripe-open logic is.
+
+Fix for the slew, not yet routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edit's repair now keeps a fifth of the slew limit in hand on the nets that
+new cells drive (``repair_design -slew_margin 20``), and an old net whose new
+loads bring its slew by the estimate over 256 ps gives those loads a buffer of
+their own (``insert_buffer -load_pins``), since the resizer can't buffer a net
+whose old loads are ``dont_touch`` (it stopped on ``RSZ-3006`` when it tried).
+The edit with both changes, run into a scratch variant of each level:
+
+=========================================  ===========================  ===========================
+figure                                     ``pcd_top``                  ``pcd_top_x32``
+=========================================  ===========================  ===========================
+cells added                                144                          194
+buffers for the new loads of old nets      2 (``stripe_open``,          3 (``stripe_open``,
+                                           ``u_reg_core/_1609_``)       ``request_address[4]``,
+                                                                        ``request_address[2]``)
+worst ECO endpoint by the estimate         +38.4 ps                     +22.9 ps
+=========================================  ===========================  ===========================
+
+Neither edit has been routed or signed off.
+
 What was not run
 ----------------
 
-Only ``pcd_top``'s fifth trial has a routed database, with every net routed
-again. Neither ECO level has been signed off or had its own checks run, and
-``runs/signoff.csv`` has no ECO row. ``pcd_top_x32``'s edit ran, its route did
-not. ``make signoff`` with the ECO stages has not run in a clean clone.
+All runs of this record were made by hand in the clone of commit af3a2be with
+the ECO scripts copied in, stage by stage, and not through ``make``. The edit
+as committed now (commit 8c0d355 and after), with the slew repair, has not been
+routed on either level, so neither ECO level has a layout that passes its
+sign-off at the current commit, and ``runs/signoff.csv`` has no ECO row.
+``make signoff`` with the ECO stages has not run in a clean clone, and the
+ECO's route and sign-off in it have not been timed together with the base
+levels'. The incremental route's 183 spacing violations were not located.

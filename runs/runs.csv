@@ -82,3 +82,10 @@ eco1-trial,pcd_top ECO 1 on release 2.1's final database (clone of af3a2be; ECO 
 eco1-trial,pcd_top ECO 1 on release 2.1's final database (clone of af3a2be; ECO scripts of b7fd4af on),ECO detailed route of every net again (12 threads): 394 violations after iteration 1; DRT-1231 in iteration 2,not read,not read,not read,not read,394 router markers,
 eco1-trial,pcd_top ECO 1 on release 2.1's final database (clone of af3a2be; ECO scripts of 454e64d),ECO detailed route of every net from an empty layout (12 threads; 49 min; 27.0 GB),not read,not read,not read,0,0 router markers,
 eco1-trial,pcd_top ECO 1 on release 2.1's final database (clone of af3a2be; ECO scripts of 454e64d),Vt-swap ECO on the full re-route (flow extraction; 71 swaps),-0.0144,not read,0.0124,0,not run,
+eco1-pass2,pcd_top ECO 1 second pass (clone of af3a2be; ECO scripts of c9d2d4a),ECO incremental route of 689 to 691 nets (12 threads; 3 attempts): DRT-1231 twice then 183 violations from iteration 4 to 7; stopped,not read,not read,not read,not read,183 router markers,
+eco1-pass2,pcd_top ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),ECO full re-route on the kept placement (12 threads; 52 min; 27.3 GB),not read,not read,not read,0,0 router markers,
+eco1-pass2,pcd_top ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),Vt-swap ECO (flow extraction; 1 swap),0.0097,not read,0.0133,0,not run,
+eco1-pass2,pcd_top ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),signoff run signoff/pcd_top_eco1.toml without --record (8 threads): FAIL on record only,0.0097,not read,0.0134,0,0,7994.1
+eco1-pass2,pcd_top_x32 ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),ECO full re-route on the kept placement (12 threads; 53 min; 31.2 GB),not read,not read,not read,0,0 router markers,
+eco1-pass2,pcd_top_x32 ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),Vt-swap ECO (flow extraction; 23 swaps; 7 slew violations left),0.0121,not read,0.0115,0,not run,
+eco1-pass2,pcd_top_x32 ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),signoff run signoff/pcd_top_x32_eco1.toml without --record (7 threads): FAIL on electrical (slew) goals and record,0.0122,not read,0.0114,0,0,9400.8
