@@ -633,7 +633,10 @@ restart flag (1 flop), which a write sets and a stripe opening clears. A write
 in the cycle of a stripe opening leaves the flag set, so that write applies
 from the next stripe. The scheduler clears the stripe number at a stripe
 opening when the flag is set, and at the end of a stripe advances it by one or
-wraps it to 0 when the sum reaches the stripe's count (0 counting as 8).
+wraps it to 0 when the sum reaches the stripe's count (0 counting as 8). The
+comparison sits in a module of its own (``pcd_stripe_next``), so that
+synthesis keeps the late stripe-open and stripe-end terms at the register's
+input.
 
 How the ECO is made
 ~~~~~~~~~~~~~~~~~~~
@@ -656,22 +659,28 @@ synthesis          the patched RTL with the flow's own synthesis settings; this 
 plan               ``scripts/eco_plan.py`` simulates the base and the patched synthesis with
                    random values on the registers and ports, finds the registers that are new or
                    whose input function changed, and takes their input cones from the patched
-                   netlist, reusing every net of the layout that carries the same function
+                   netlist, reusing every net of the layout that carries the same function and
+                   reads the same registers and ports
 edit               ``flow/eco1.tcl`` makes the new cells and nets, moves the changed register
                    inputs, removes the logic that then drives nothing, places the new cells in
-                   the fill of the nearest rows with every start cell where it is, stitches the
-                   new flops into ``core_clk`` chains, hangs their clocks on the nearest leaf
-                   buffer, adds hold buffers, and routes the touched nets globally
-route              ``flow/eco1_route.tcl`` routes the touched nets in detail; every other net
-                   keeps its wires
+                   the fill of the nearest rows with every start cell where it is, hangs the new
+                   flops' clocks on the nearest leaf buffer and stitches them into ``core_clk``
+                   chains, repairs the new logic with the resizer (start cells and old nets
+                   ``dont_touch``), buffers the new loads of old nets whose slew runs high, adds
+                   hold buffers, and routes the touched nets globally
+route              ``flow/eco1_route.tcl`` routes the whole layout again in detail on the kept
+                   placement (``PCD_ECO_ROUTE_TRIES`` = 0). With tries set, it first routes only
+                   the touched nets and keeps every other net's wires, and starts again when the
+                   router stops on a pin without an access point
 Vt swap, fill      the release's ECO (``flow/eco.tcl``), fill, final report and GDS
 =================  ========================================================================
 
 The planner's simulation is a search, not a proof: a net is reused only where it
-and its complement each hold on at least 16 of 2,048 patterns and it reads no
-new register, and the walk stays inside the changed module, whose inputs it
-takes from the base netlist by port name. The sign-off ``equiv`` check then
-proves the final netlist against the patched synthesis register by register.
+and its complement each hold on at least 16 of 2,048 patterns, it reads no new
+register and its support equals the patched net's, and the walk stays inside
+the changed module, whose inputs it takes from the base netlist by port name.
+A module that only the patched RTL has is imported into its parent. The
+sign-off ``equiv`` check then proves the final netlist against the patched synthesis register by register.
 
 A new flop is an LVT scan flop (``SDFHx1``) on ``core_clk``. It joins a
 ``core_clk`` chain (0 to 14, never chain 15 of ``hclk``) between two flops whose
@@ -680,19 +689,20 @@ and never between a synchronizer's two stages. A new pin whose hold at FF by
 the placement estimate is under the flow's 6 ps margin plus 10 ps gets a hold
 buffer before routing.
 
-The new cells take sites of fill cells, which the edit removes; the wires of
+The new cells take sites of fill cells, which the edit removes. The wires of
 other nets over those sites would block the new pins, so the nets with wires on
-M1 to M2 over a new cell are routed again with the ECO's own nets. The detailed
-router routes only nets that have a global route, so the edit clears the global
-route of every net that keeps its wires. On the first trials the router did
-not finish that way: it stopped on a pin of a net outside the ECO after two
-iterations with 375 violations left (run record *ECO 1*). ``PCD_ECO_ROUTE=full``
-removes every signal wire, so that the router routes the whole layout again
-from an empty layout, which converged on ``pcd_top`` but changes every net.
+M1 to M2 over a new cell lose them. An incremental detailed route of the
+touched nets alone, with every other net's global route cleared, did not
+finish on ``pcd_top``. It stopped twice on pins of untouched scan-enable nets
+without an access point and then held at 183 spacing violations (run record
+*ECO 1*, section Second pass). The route therefore removes every signal wire
+and routes the whole layout again on the kept placement, which converged on
+both levels and changes the wires of about half of the nets.
 
 Each ECO level has its own sign-off configuration (``signoff/pcd_top_eco1.toml``,
 ``signoff/pcd_top_x32_eco1.toml``), which includes the level's locked limits
 unchanged. Its ``[frozen]`` table keeps the base layout's placement, pins, pin
 order, outline and ports, and the list of cells that the edit removed, which
 ``flow/eco1.tcl`` writes, stands in its ``except``. Its own goals bound the cells
-moved (0), the cells added (200) and the nets routed again (1,000).
+moved (0), the cells added (200) and the nets routed again (32,000 and 39,000,
+about a tenth over what the full re-route of each level changed).
