@@ -200,7 +200,7 @@ grt: $(PCD_BUILD)/grt.done
 # 8 to 20 GB, so a detailed route holds one lock alone and sign-offs share it: a route waits for every
 # sign-off, and a sign-off for the route, while two sign-offs may run together. With one detailed route
 # at a time and sign-off outside the lock, the closure passes reached 47.7 GB and the kernel killed
-# pcd_top's route. The ECO's detailed route (flow/eco1_route.tcl) took 26 GB and holds the lock alone too.
+# pcd_top's route. The ECO's detailed route (flow/eco1_route.tcl) took 27 to 31 GB and holds the lock alone too.
 PCD_ROUTE_LOCK ?= $(PCD_ROOT)/build/route.lock
 $(PCD_BUILD)/route.done: $(PCD_BUILD)/grt.done $(PCD_BUILD)/stamps/route.hash
 	@mkdir -p $(dir $(PCD_ROUTE_LOCK))
