@@ -74,8 +74,11 @@ Within a stripe, rows are counted by beats:
   first beat. A row that
   was cut short by it is not completed, and this is not a row error.
 * Clearing ``CTRL.EN`` inside a stripe ends its input at once. ``pix_tready``
-  stays low from then on until ``CTRL.EN`` is set again. A ``pix_tuser`` beat that was taken but has not
-  opened its stripe when ``CTRL.EN`` is cleared is discarded.
+  stays low from then on until ``CTRL.EN`` is set again. Beats taken before the
+  clear are still the stripe's input, under the rules above, and a zero fill
+  completes. A row that the clear cuts short is not completed, and this is not
+  a row error. A ``pix_tuser`` beat that was taken but has not opened its
+  stripe when ``CTRL.EN`` is cleared is discarded.
 
 A late ``pix_tlast`` therefore counts two row errors: the 160th beat lacks it,
 and the next row ends short. ``pix_tlast`` on a discarded beat is ignored.
@@ -191,8 +194,10 @@ offset   name                type  reset          contents
 
 Unused bits read as 0 and are ignored on writes. Other addresses below 0x2000
 read as 0, and writes to them, and to read-only registers, are ignored. The
-counters are 32 bits and wrap. ``CTRL.CLEAR`` acts one ``core_clk`` cycle
-after the write, and events in that cycle are not counted. All registers except ``ID`` and ``HSTATUS`` live
+counters are 32 bits and wrap. A counter shows its event two ``core_clk``
+cycles after it, and a row error once its beat has left the input buffer.
+``CTRL.CLEAR`` acts one ``core_clk`` cycle after the write, and events in that
+cycle are not counted. All registers except ``ID`` and ``HSTATUS`` live
 in the ``core_clk`` domain, are reset by ``core_rst_n`` alone, and are read from
 there.
 
@@ -200,8 +205,9 @@ Configuration takes effect per stripe. ``STRIPE_ROWS``, ``SHIFT``, the
 thresholds and ``FRAME_STRIPES`` read back the value last written. The core uses the values that
 were written when a stripe opened (the cycle in which its first beat leaves
 the input buffer, which is after the previous stripe has finished) for the whole
-stripe. A write that completes while a stripe is open
-applies from the next stripe.
+stripe. A write that starts while a stripe is open applies from the next
+stripe, and one that ends before the stripe's first beat is taken applies to
+that stripe. For a write in between, either may happen.
 
 Weight bank
 ~~~~~~~~~~~
@@ -233,8 +239,8 @@ since the last commit. Otherwise the part-7 write ends with ERROR and nothing is
 committed. A write to a word other than the one whose parts are being
 collected discards the parts collected so far and starts again with itself.
 The record of collected parts is cleared by a commit, by ``core_rst_n`` and by
-``hresetn``. A failed part-7 write, a weight read and a refused access leave it
-as it is. The order of parts 0 to 6 is free.
+``hresetn``. A failed part-7 write to the word being collected, a weight read
+and a refused access leave it as it is. The order of parts 0 to 6 is free.
 
 A read returns the part of the word as it is in the bank. The bank contents
 are kept through either reset.
@@ -252,7 +258,8 @@ A transfer is taken in the address phase when ``ahb_hsel``, ``ahb_hready`` and
 * A transfer with ``ahb_hsize`` other than ``3'b010``, or with address bits 1:0
   not 0, ends with ERROR and has no effect.
 * Every other transfer is passed to the ``core_clk`` domain. ``ahb_hreadyout``
-  is low until the core has answered, which takes a few cycles of each clock.
+  is low until the core has answered, which takes at most five ``hclk`` cycles
+  plus seven ``core_clk`` cycles.
   Reads return the core's value, and the core's answer can be ERROR (weight
   accesses above).
 * While ``core_rst_n`` is asserted (as seen in ``hclk``), such a transfer ends
@@ -287,8 +294,8 @@ Where requests meet
 case                                                   outcome
 =====================================================  ======================================================================
 decimator write and gather read on one bank            the gather burst goes first, the write waits; results are unchanged
-configuration write while a stripe is open             applies from the next stripe
-configuration write and stripe opening together        either stripe may take it first; the order is free
+configuration write started while a stripe is open     applies from the next stripe
+configuration write and stripe opening together        either stripe may take it first (see Registers)
 ``FRAME_STRIPES`` write and stripe opening together    either the opening stripe takes it and is numbered 0, or it keeps its number by the old value and the next stripe is 0
 ``CTRL.CLEAR`` inside a frame                          counters and ``STATUS.ROW_ERROR`` clear; stripe numbers are unchanged
 ``CTRL.EN`` cleared in a stripe                        input ends at once, the stripe finishes with its end-of-stripe record
@@ -312,7 +319,9 @@ weight bank keeps its contents. ``pix_tready`` and ``det_tvalid`` are low from
 at most three ``core_clk`` cycles after ``core_rst_n`` falls until after it rises,
 and a record that was offered and not taken is lost. ``HSTATUS`` bit 0 is 1
 while the ``hclk`` side sees the reset, and register transfers then end with
-ERROR.
+ERROR. The core leaves the reset up to four ``core_clk`` cycles after
+``core_rst_n`` rises, and a transfer that reaches it earlier also ends with
+ERROR. At the rated clocks that is over before ``HSTATUS`` bit 0 reads 0.
 
 ``hresetn`` alone resets the AHB subordinate and the ``hclk`` side of the
 handshake. In the core it clears the record of collected weight parts and
