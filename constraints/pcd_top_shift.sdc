@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-# The tester drives both clocks from one 200 MHz source in shift.
+# The tester drives both clocks with one 200 MHz waveform in shift and pulses one of them in each capture cycle.
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -66,9 +66,14 @@ set_output_delay {*}$bus -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[15]}]
 
 # Clock-domain crossings
-# No chain crosses between the clocks, so a path between them carries only functional data, which the
-# functional mode's synchronizers and handshake take. Each direction is bounded to the shift period and its
-# hold is cut, as in the functional mode; the clock trees differ by about 250 ps, which such a path can't hold.
+# No chain crosses between the clocks, and the test procedure pulses one clock only in each capture cycle
+# (Pyramid cascade detector: integration guide, section Scan). In a shift cycle every flop takes its scan
+# input, and in a capture cycle the registers of the clock that does not pulse keep what the last shift
+# loaded, so a path between the clocks launches at a shift edge and is captured at least one period later,
+# never on the edge that launches it. Each direction is therefore bounded to the shift period and its hold is
+# cut. The mode times capture only in that form: the core_clk tree arrives well after the hclk tree (integration
+# guide, section Results of the last pass), so with both clocks pulsed together the paths between them that
+# have no logic would miss hold.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]

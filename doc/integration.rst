@@ -166,7 +166,7 @@ Clocks and resets
 clock         functional mode   shift mode            uncertainty             registers
 ============  ================  ====================  ======================  ===========================
 ``core_clk``  1.1 GHz (909 ps)  200 MHz (5 ns)        30 ps setup, 8 ps hold  all but the AHB subordinate
-``hclk``      400 MHz (2.5 ns)  200 MHz, same source  75 ps setup, 8 ps hold  the AHB subordinate
+``hclk``      400 MHz (2.5 ns)  200 MHz (5 ns)        75 ps setup, 8 ps hold  the AHB subordinate
 ============  ================  ====================  ======================  ===========================
 
 In functional mode the two clocks are asynchronous, and no phase or frequency
@@ -243,22 +243,39 @@ The two stages of each synchronizer sit next to each other on a chain, the
 first stage ahead, so that no chain ends on a first stage. The number of flops
 and the chain lengths are in Results of the last pass.
 
-To shift:
+To shift and capture:
 
 1. Hold ``test_mode`` at 1 for the whole test. It bypasses the reset
    synchronizers, so the tester drives both resets directly, and it must hold
    ``core_rst_n`` and ``hresetn`` high through every shift.
-2. Drive ``core_clk`` and ``hclk`` from one 200 MHz source.
+2. Drive ``core_clk`` and ``hclk`` with the same 200 MHz waveform while
+   shifting.
 3. Set ``scan_en`` to 1 to shift. Every flop then takes its scan input, the
    clock gates stay open because their test enable is ``scan_en``, and every
    SRAM's ``ce_in`` is held low, so no SRAM is read or written.
-4. Set ``scan_en`` to 0 for a capture cycle.
+4. Set ``scan_en`` to 0 for a capture cycle, and pulse ``core_clk`` or
+   ``hclk`` in it, never both. In pattern generation, put the two clocks in
+   separate capture groups, so that no pattern pulses them together.
+
+Capture takes one clock at a time because the paths between the clocks have
+no hold margin when both pulse: at FF the ``core_clk`` tree arrives about
+146 ps after the ``hclk`` tree on ``pcd_top`` and 192 ps after it on
+``pcd_top_x32`` (mean arrivals in Results of the last pass), and some paths
+from ``hclk`` registers into ``core_clk`` registers have no logic, such as the
+held write data into the weight write assembly register. With one clock
+pulsed, the registers of the other keep what the last shift loaded, so a path
+between the clocks launches at a shift edge and is captured at least one
+period later, and its faults are tested by capturing on the receiving
+register's clock.
 
 The shift mode gives every port 2.0 ns in and out (40% of the 5 ns period),
 counted from the mean arrival of its clock, which for a scan port is the clock
-of its chain. It times shift and capture at 200 MHz with ``test_mode`` at 1.
-Capture at 1.1 GHz with ``test_mode`` at 1 is timed in no mode. A full load or
-unload takes as many shift cycles as the longest chain.
+of its chain. It times shift, and capture with one clock pulsed, at 200 MHz
+with ``test_mode`` at 1: between the clocks it bounds the data path to the
+5 ns period and does not time hold. A capture that pulses both clocks
+together is timed in no mode, and it would miss hold on the paths between
+them. Capture at 1.1 GHz with ``test_mode`` at 1 is timed in no mode either.
+A full load or unload takes as many shift cycles as the longest chain.
 
 An SDFH flop has only an inverted output (QN), and the next flop's scan input
 takes it directly or through buffers. Every flop therefore inverts the bit

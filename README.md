@@ -312,6 +312,10 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 - Neither release 2.0 nor 2.1 has been rebuilt on another machine. At the spread of release
   1.1's rebuild (3.9 ps in hold at FF), `pcd_top_x32`'s hold at FF on the
   closing pass (+9.8 ps) would come to 5.9 ps, 0.1 ps under the ECO's margin.
+- Scan capture pulses `core_clk` or `hclk`, never both (*Pyramid cascade
+  detector: integration guide*, section Scan): the shift mode bounds the
+  paths between the clocks to the 5 ns period and does not time their hold,
+  so pattern generation needs the two clocks in separate capture groups.
 - Input ports' hold lost 16.0 ps from global route to detailed route on
   release 2.0's `scan_in[5]` path (reference register's early clock 30.0 ps
   earlier, capturing flop's late clock 25.9 ps earlier, the 140 um data path
