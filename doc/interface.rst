@@ -259,7 +259,8 @@ A transfer is taken in the address phase when ``ahb_hsel``, ``ahb_hready`` and
   not 0, ends with ERROR and has no effect.
 * Every other transfer is passed to the ``core_clk`` domain. ``ahb_hreadyout``
   is low until the core has answered, which takes at most five ``hclk`` cycles
-  plus seven ``core_clk`` cycles.
+  plus seven ``core_clk`` cycles, or plus nine ``core_clk`` cycles for the
+  first transfer passed to the core after ``hresetn`` rises.
   Reads return the core's value, and the core's answer can be ERROR (weight
   accesses above).
 * While ``core_rst_n`` is asserted (as seen in ``hclk``), such a transfer ends
