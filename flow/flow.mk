@@ -328,9 +328,11 @@ $(ECO_BUILD)/synth.done: $(PCD_ROOT)/build/$(ECO)/source.done $(PCD_BUILD)/stamp
 eco1-synth: $(ECO_BUILD)/synth.done
 
 # The edit on the final layout, with its incremental route
-# Cell functions for the planner's simulation come from the slow-corner Liberty of every threshold voltage.
+# Cell functions for the planner's simulation come from the slow-corner Liberty of every threshold voltage
+# and of the SRAMs, whose names are read from the flow's design configuration, which make does not include.
+ECO_SRAMS = $(shell sed -n 's/^PCD_SRAMS *= *//p' $(PCD_ROOT)/flow/config.mk)
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)) \
-  $(foreach ram,$(PCD_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
+  $(foreach ram,$(ECO_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
 # Hold the new cells to the flow's margin at FF plus this allowance on the placement estimate, which
 # reads hold a few picoseconds longer than the routed extraction.
 PCD_ECO_HOLD_ALLOWANCE ?= 10
@@ -339,6 +341,8 @@ PCD_ECO_HOLD_ALLOWANCE ?= 10
 # M1 and M2 on pcd_top, so the ECO routes the whole layout again on its kept placement.
 PCD_ECO_ROUTE_TRIES ?= 0
 $(ECO_BUILD)/apply.done: $(PCD_BUILD)/finish.done $(ECO_BUILD)/synth.done $(PCD_BUILD)/stamps/eco1-apply.hash
+	@test -n "$(ECO_SRAMS)" || { echo "flow: ERROR: no PCD_SRAMS line in flow/config.mk"; exit 1; }
+	@for lib in $(ECO_LIBERTY); do test -s $$lib || { echo "flow: ERROR: no Liberty file $$lib"; exit 1; }; done
 	mkdir -p $(ECO_BUILD) $(ECO_RESULTS) $(PCD_BUILD)/logs/asap7/$(PCD_LEVEL)/$(ECO)
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/5_9_eco_start.odb
