@@ -356,11 +356,10 @@ $(ECO_BUILD)/apply.done: $(PCD_BUILD)/finish.done $(ECO_BUILD)/synth.done $(PCD_
 	@test -s $(ECO_RESULTS)/5_9_eco1_grt.odb || { echo "flow: ERROR: eco1.tcl wrote no 5_9_eco1_grt.odb"; exit 1; }
 	@cat $(ECO_BUILD)/eco1.summary
 	@echo "flow: $(PCD_LEVEL) $(ECO) waits for the detailed-routing lock $(PCD_ROUTE_LOCK) at $$(date -u +%H:%M:%S)"
-	flock $(PCD_ROUTE_LOCK) sh -c 'echo "flow: $(PCD_LEVEL) $(ECO) routes from $$(date -u +%H:%M:%S)"; \
-	  $(PCD_ROOT)/scripts/eco_route.sh $(PCD_BUILD)/logs/asap7/$(PCD_LEVEL)/$(ECO)/5_9_eco1_route.log \
+	flock $(PCD_ROUTE_LOCK) $(PCD_ROOT)/scripts/eco_route.sh $(PCD_BUILD)/logs/asap7/$(PCD_LEVEL)/$(ECO)/5_9_eco1_route.log \
 	  $(ECO_BUILD)/route_rip.txt $(PCD_ECO_ROUTE_TRIES) \
 	  $(PCD_TIME_ECO)/5_9_eco1_route.log $(ORFS_BACK_ECO) NUM_CORES=$(PCD_ROUTE_THREADS) \
-	  RUN_SCRIPT=$(PCD_ROOT)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_9_eco1_route PCD_OUT=$(ECO_BUILD) run'
+	  RUN_SCRIPT=$(PCD_ROOT)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_9_eco1_route PCD_OUT=$(ECO_BUILD) run
 	@test -s $(ECO_RESULTS)/5_2_route_dr.odb || { echo "flow: ERROR: eco1_route.tcl wrote no 5_2_route_dr.odb"; exit 1; }
 	touch $@
 
