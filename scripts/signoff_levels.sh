@@ -43,8 +43,14 @@ level_job() {
   make --no-print-directory eco1 PCD_LEVEL="$level" > "$out/$level-eco1.log" 2>&1 &
   local eco=$!
   make --no-print-directory signoff-level PCD_LEVEL="$level" || status=1
-  wait $eco || { echo "signoff: $level: ECO 1 failed"; tail -20 "$out/$level-eco1.log"; status=1; }
+  local eco_status=0
+  wait $eco || eco_status=1
   cat "$out/$level-eco1.log"
+  # An ECO layout that failed is not built again for its sign-off: the level fails here.
+  if [ $eco_status -ne 0 ]; then
+    echo "signoff: $level: ECO 1 failed at $(date -u +%H:%M:%S), log in $out/$level-eco1.log"
+    return 1
+  fi
   echo "signoff: $level: ECO 1 layout done at $(date -u +%H:%M:%S)"
   make --no-print-directory signoff-eco1 PCD_LEVEL="$level" || status=1
   return $status
@@ -71,7 +77,7 @@ for index in "${!levels[@]}"; do
     echo "=== signoff: $level FAILED at $(date -u +%H:%M:%S)"
     failed+=("$level")
   fi
-  grep -E "^SIGNOFF |checks: $level( eco1)?: " "$out/$level.log" || tail -20 "$out/$level.log"
+  grep -E "^SIGNOFF |checks: $level( eco1)?: |^signoff: $level: .*failed" "$out/$level.log" || tail -20 "$out/$level.log"
 done
 
 kill $sampler 2>/dev/null
