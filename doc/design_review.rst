@@ -258,12 +258,12 @@ RTL, the flow's ECO and scan scripts and the sign-off command's help on
      - The ECO removes at least the drivers of ``stripe_number``'s D pins and of read data bits 2:0, and ``frozen`` placement counts every removed start cell.
      - serious
      - ``flow/eco1.tcl`` writes the removed cells, which the ECO configuration includes under ``except`` with the reason.
-     - Sign-off ``frozen`` on each ECO level: passed on both second-pass layouts with 66 and 81 removed cells listed and no start cell moved (run record *ECO 1*, section Second pass).
+     - Sign-off ``frozen`` on each ECO level: passed on both second-pass layouts, and in the sign-off run of both ECO levels through ``make signoff``, with 66 and 81 removed cells listed and no start cell moved (run record *ECO 1*, sections Second pass and *Sign-off through make signoff*).
    * - E4
      - A new flop that takes the request's write data can be stitched onto chain 15 of ``hclk``, which the shift constraints cut from ``core_clk``, or across the falling-arrival order of a ``core_clk`` chain.
      - serious
      - Every new flop joins a ``core_clk`` chain (0 to 14) between two flops whose clock arrivals bracket its own, never between a synchronizer's two stages, and hold under the margin gets a buffer before routing.
-     - Own scan shift check through every chain of each ECO level's netlist (16 chains, 8,241 and 9,101 flops on the second-pass layouts), and sign-off ``crossings`` (passed on both); the chain, neighbours and arrivals of each new flop are listed in run record *ECO 1*.
+     - Own scan shift check through every chain of each ECO level's netlist (16 chains, 8,241 and 9,101 flops on the second-pass layouts and on the signed-off ECO levels), and sign-off ``crossings`` (passed on both, in both runs); the chain, neighbours and arrivals of each new flop are listed in run record *ECO 1*.
    * - E5
      - A stripe whose first beat waits when ``CTRL.EN`` is cleared is dropped, and every later stripe number is off by one.
      - serious
@@ -275,5 +275,7 @@ more", so a count written below the current number wraps at once (the ECO
 bench writes 2 inside stripe 5 under a count of 7); that a ``FRAME_STRIPES``
 write and a stripe opening in one cycle need a stated outcome (the interface
 guide gives both orders, and the bench accepts only those); and that the ECO's
-route and sign-offs leave little room in the 6-hour bound of ``make signoff``
-(run record *ECO 1*).
+route and sign-offs leave little room in the 6-hour bound of ``make signoff``.
+The first ``make signoff`` that built and signed off both levels and both ECO
+levels took 202 minutes (run record *ECO 1*, section *Sign-off through make
+signoff*).

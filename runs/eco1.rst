@@ -3,11 +3,13 @@ ECO 1
 
 ECO 1 adds ``FRAME_STRIPES`` and numbers each stripe within its frame
 (specification, section *ECO 1: stripe number within the frame*). This
-record covers its first trials on the final databases of release 2.1. They
-were made in the clone of the closing pass (commit af3a2be, whose flow and RTL
-are those of release 2.1), with the ECO's scripts of commit b7fd4af and the
-changes that followed, run stage by stage by hand rather than through
-``make signoff``. Nothing in this record is signed off.
+record covers its first trials on the final databases of release 2.1, made in
+the clone of the closing pass (commit af3a2be, whose flow and RTL are those of
+release 2.1) with the ECO's scripts of commit b7fd4af and the changes that
+followed, run stage by stage by hand; nothing in those trials is signed off.
+Its last section, *Sign-off through make signoff*, covers the first
+``make signoff`` in a clean clone that built both base levels and both ECO
+levels, each of which passed its sign-off.
 
 The patch and its bench
 -----------------------
@@ -469,14 +471,150 @@ worst ECO endpoint by the estimate         +38.4 ps                     +22.9 ps
 
 Neither edit has been routed or signed off.
 
+Sign-off through make signoff
+-----------------------------
+
+``make signoff`` ran in a fresh clone of commit ef82fb1 from 08:36:34 UTC,
+both levels side by side (``pcd_top`` at 7 threads, ``pcd_top_x32`` at 8,
+detailed routes at 12 threads one at a time, sign-offs two at most at 8
+threads under the shared side of the routing lock). At that commit the ECO
+stages had never run through ``make``, and two of them failed there (the
+same commit's ``make signoff`` also failed on both levels on two other
+machines, whose logs were not read here). The fixes
+(commits 81bcf30 and 705801d, in ``flow/flow.mk`` only) were pulled into the
+running clone at about 09:10 and 09:43, before the stages that they change
+started again; no stage of the base layouts reads ``flow/flow.mk`` as an input,
+and none of them ran again. The run therefore used the flow of commit 705801d
+for every ECO stage that produced a result:
+
+- ``pcd_top``'s ECO started at 09:37:48, after the base layout. Its planner
+  and edit passed (the first fix was in), and its route stage stopped at once
+  on its own command line (the second fix). The driver of that commit then
+  built the ECO again before the ECO's sign-off, with both fixes, after the
+  base sign-off; since that first attempt failed, the driver reports
+  ``pcd_top`` as failed, and ``make signoff`` exited with 2. Commit 94eb13a
+  now ends a level at a failed ECO instead of building it twice.
+- ``pcd_top_x32``'s ECO started at 10:10:31 with both fixes and ran in the
+  way that ``make signoff`` intends, beside its base sign-off.
+
+The run ended at 11:59:13, after 202 minutes::
+
+    === signoff: pcd_top FAILED at 11:59:13
+    SIGNOFF PASS pcd_top: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    checks: pcd_top: 7 passed, 0 failed
+    SIGNOFF PASS pcd_top_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    checks: pcd_top eco1: 7 passed, 0 failed
+    === signoff: pcd_top_x32 ended at 11:59:13
+    SIGNOFF PASS pcd_top_x32: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    checks: pcd_top_x32: 7 passed, 0 failed
+    SIGNOFF PASS pcd_top_x32_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    checks: pcd_top_x32 eco1: 7 passed, 0 failed
+    signoff: every level and ECO in 202 min, peak memory in use 35591 MiB
+    signoff: failed: pcd_top
+
+Every sign-off ran with ``--record``. The base levels' rows of
+``runs/signoff.csv`` came out unchanged, so their figures equal release 2.1's;
+the ECO levels' rows were added (commit 849cc5f). ``lock`` was not
+applicable because the clone had no lock beside it.
+
+Times, from the driver's lines and the flow's logs:
+
+=================================================  ==========================  ==========================
+step                                               ``pcd_top``                 ``pcd_top_x32``
+=================================================  ==========================  ==========================
+base layout, synthesis to GDS (sum of steps)       60.8 min                    70.5 min
+base detailed route (12 threads), peak             29.5 min, 25.2 GB           32.5 min, 28.9 GB
+base layout done                                   09:37:48                    10:10:31
+base sign-off and own checks                       10:03:58 to 10:23:37        10:10:31 to 10:29:43
+ECO synthesis (beside the base flow)               1.6 min                     2.0 min
+ECO plan and edit                                  10:23 to 10:26 (edit        10:10 to 10:15 (edit
+                                                   2.3 min)                    4.4 min)
+wait for the routing lock                          10:26 to 11:02:55           10:15:10 to 10:29:50
+ECO detailed route (12 threads), peak              31.1 min, 28.8 GB           33.1 min, 33.0 GB
+Vt-swap ECO, fill, final report, GDS               11:33:58 to 11:39:39        11:02:55 to 11:09:57
+ECO sign-off and own checks                        11:39:39 to 11:59:06        11:33:58 to 11:52:55
+=================================================  ==========================  ==========================
+
+Memory in use peaked at 35.6 GB at 11:43:35, with both ECO sign-offs and
+their own checks running together and nothing else on the machine (a CI run
+beside the pass had ended at 11:28). The ECO route of ``pcd_top_x32`` took
+33.0 GB alone.
+
+The edit on each level (``flow/eco1.tcl``, placement estimate):
+
+==============================================  ===========================  ===========================
+figure                                          ``pcd_top``                  ``pcd_top_x32``
+==============================================  ===========================  ===========================
+cells added by the edit                         144                          194
+new flops, hold buffers                         7, 1                         7, 0
+cells added or resized by the repair            3                            18
+cells of the old logic removed                  66                           81
+fill cells removed                              195                          282
+old nets whose new loads got a buffer           ``stripe_open`` (266.1 ps),  ``stripe_open`` (297.0 ps),
+                                                ``u_reg_core/_1609_``        ``request_address[4]``
+                                                (285.7 ps)                   (268.8 ps),
+                                                                             ``request_address[2]``
+                                                                             (334.7 ps)
+worst ECO endpoint before and after the repair  +19.1, +38.4 ps              -65.9, +22.9 ps
+nets without wires after the edit               680                          803
+==============================================  ===========================  ===========================
+
+The routes ended with 0 violations and 0 antenna violations on both levels.
+The release's Vt-swap ECO then read, at SS and FF on the extracted wires:
+
+=========================================  ===========================  ===========================
+figure                                     ``pcd_top``                  ``pcd_top_x32``
+=========================================  ===========================  ===========================
+setup before and after                     +11.5, +11.5 ps (0 swaps)    -2.4, +14.0 ps (44 swaps)
+hold after                                 +13.3 ps                     +10.7 ps
+slew and capacitance violations after      0, 0                         0, 0
+=========================================  ===========================  ===========================
+
+Sign-off of the ECO levels (``signoff run signoff/LEVEL_eco1.toml -j 8
+--record``):
+
+=========================================  ===========================  ===========================
+figure                                     ``pcd_top_eco1``             ``pcd_top_x32_eco1``
+=========================================  ===========================  ===========================
+verdict                                    SIGNOFF PASS, 28 passed      SIGNOFF PASS, 28 passed
+setup at SS, TT, FF                        +11.5, +157.9, +224.6 ps     +14.0, +142.9, +208.9 ps
+hold at SS, TT, FF (both modes at FF)      +31.3, +22.5, +13.3 ps       +34.9, +22.4, +10.9 ps
+clock skew, latency, clock slew            61.3 ps, 375 ps, 27.7 ps     83.4 ps, 388 ps, 47.3 ps
+power (SRAMs, estimate), IR drop           78.0 mW (54.8), 1.38%        85.0 mW (55.0), 1.41%
+placed cells, wire                         59,724, 484,051 um           70,555, 551,977 um
+DRC, router markers                        0, 0                         0, 0
+cells added, removed, resized, moved       144, 66, 0, 0                194, 81, 44, 0
+nets rerouted (goal at most)               29,418 (32,000)              34,804 (39,000)
+own checks                                 7 of 7 (scan shift: 16       7 of 7 (9,101 flops)
+                                           chains, 8,241 flops)
+=========================================  ===========================  ===========================
+
+Against the release's margins (setup at SS 5 ps, hold at FF 6 ps), the ECO
+levels hold +11.5 and +14.0 ps of setup and +13.3 and +10.9 ps of hold. The
+SRAM input hold estimate (``flow/sram_timing.tcl``) was not run on these
+layouts. ``equiv``, ``frozen`` and ``rtl`` passed on both, so the final
+netlists equal the patched synthesis, no start cell moved, and the removed
+cells are those that the edit listed.
+
+.. figure:: eco1_pcd_top_signoff.png
+
+   ``pcd_top_eco1`` as signed off in this run, with the ECO's 137 gates
+   (black) and 7 flops (yellow) marked, each mark 2.4 um across
+   (``make eco1-image``).
+
+.. figure:: eco1_pcd_top_x32_signoff.png
+
+   ``pcd_top_x32_eco1`` as signed off in this run, marked in the same way
+   (187 gates and 7 flops).
+
 What was not run
 ----------------
 
-All runs of this record were made by hand in the clone of commit af3a2be with
-the ECO scripts copied in, stage by stage, and not through ``make``. The edit
-as committed now (commit 8c0d355 and after), with the slew repair, has not been
-routed on either level, so neither ECO level has a layout that passes its
-sign-off at the current commit, and ``runs/signoff.csv`` has no ECO row.
-``make signoff`` with the ECO stages has not run in a clean clone, and the
-ECO's route and sign-off in it have not been timed together with the base
-levels'. The incremental route's 183 spacing violations were not located.
+No ``make signoff`` has yet run without a break at one commit with the ECO
+stages as they now stand: the run above took its ECO fixes while it ran, and
+``pcd_top``'s ECO went through the driver's second build. The ECO stages'
+results in it come from the flow of commit 705801d, whose ECO stages equal
+those of the current commit, and the base layouts' figures equal release 2.1's.
+``signoff run --release``, the views of the ECO levels and their read-back
+have not run. The incremental route's 183 spacing violations were not
+located.

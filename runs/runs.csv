@@ -89,3 +89,9 @@ eco1-pass2,pcd_top ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),
 eco1-pass2,pcd_top_x32 ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),ECO full re-route on the kept placement (12 threads; 53 min; 31.2 GB),not read,not read,not read,0,0 router markers,
 eco1-pass2,pcd_top_x32 ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),Vt-swap ECO (flow extraction; 23 swaps; 7 slew violations left),0.0121,not read,0.0115,0,not run,
 eco1-pass2,pcd_top_x32 ECO 1 second pass (clone of af3a2be; ECO scripts of dce8223),signoff run signoff/pcd_top_x32_eco1.toml without --record (7 threads): FAIL on electrical (slew) goals and record,0.0122,not read,0.0114,0,0,9400.8
+make-signoff-eco1,pcd_top (clean clone of ef82fb1; base stages unchanged since af3a2be),signoff run signoff/pcd_top.toml --record (8 threads): PASS,0.0083,not read,0.0132,0,0,7984.07
+make-signoff-eco1,pcd_top ECO 1 (same run; ECO stages of 705801d),ECO full re-route on the kept placement (12 threads; 31.1 min; 28.8 GB),not read,not read,not read,0,0 router markers,
+make-signoff-eco1,pcd_top ECO 1 (same run; ECO stages of 705801d),signoff run signoff/pcd_top_eco1.toml --record (8 threads): PASS,0.0115,not read,0.0133,0,0,7994.05
+make-signoff-eco1,pcd_top_x32 (clean clone of ef82fb1; base stages unchanged since af3a2be),signoff run signoff/pcd_top_x32.toml --record (8 threads): PASS,0.0105,not read,0.0098,0,0,9389.49
+make-signoff-eco1,pcd_top_x32 ECO 1 (same run; ECO stages of 705801d),ECO full re-route on the kept placement (12 threads; 33.1 min; 33.0 GB),not read,not read,not read,0,0 router markers,
+make-signoff-eco1,pcd_top_x32 ECO 1 (same run; ECO stages of 705801d),signoff run signoff/pcd_top_x32_eco1.toml --record (8 threads): PASS,0.0140,not read,0.0109,0,0,9401.33

@@ -14,8 +14,9 @@ both macros are released as release 2.1 from one `make signoff` in a clean
 clone at one commit, with every own check passing on both levels and the
 ECO's setup and hold margins met (section *Release 2.1*, run record *Closing
 pass of both levels*). ECO 1, which numbers stripes within the frame through a
-new `FRAME_STRIPES` register, is in progress on both levels and not signed off
-(section *ECO 1*).
+new `FRAME_STRIPES` register, passed its sign-off on both levels in a
+`make signoff` that took two fixes of its ECO stages while it ran; it is not
+released (section *ECO 1*).
 
 ![pcd_top, final layout of release 2.1: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
 
@@ -90,40 +91,35 @@ names the stripe's place in its frame (interface guide, section Detection
 stream; integration guide, section Stripe numbering). It is made as an ECO on
 release 2.1's signed-off layouts, with the frozen RTL, bench and flow left as
 they are (specification, section *ECO 1: stripe number within the frame*).
-What stands now (run record *ECO 1*, section Second pass):
+What stands now (run record *ECO 1*, section *Sign-off through make signoff*):
 
 - The RTL and bench patches in `eco/eco1/`, applied to a copy by
   `make eco1-source`. Both ECO configurations pass `lock`, `design` and
   `bench`, coverage (99.41%/98.58% and 99.75%/99.29%) and mutants (29 of 30,
   20 of 20 on both), and the patched bench fails on the unpatched RTL. CI runs
   `lock`, `design` and `bench` of both.
-- The ECO's synthesis, plan, edit and repair on both levels' final databases
-  of release 2.1: 145 cells added and 66 removed on `pcd_top`, 190 added and
-  81 removed on `pcd_top_x32`, 7 new LVT scan flops each on `core_clk` chains
-  between flops whose arrivals bracket their own. `equiv` passes on both
-  edited databases.
-- The route: the incremental route of the ECO's nets did not finish on
-  `pcd_top` (two stops on `DRT-1231` at scan-enable pins of untouched nets,
-  then 183 spacing violations that stayed from iteration 4 on), so the ECO
-  routes the whole layout again on its kept placement. On `pcd_top` that
-  route took 52 min at 12 threads (27.3 GB) and ended clean, and
-  `signoff run signoff/pcd_top_eco1.toml` (without `--record`) passed 28
-  checks and failed only `record`, for want of a recorded row: setup +9.7 ps
-  at SS, hold +13.4 ps at FF in both modes, SRAM input hold +14.5 ps at FF
-  (estimate), 0 SLVT cells, `frozen` with no start cell moved, 145 cells
-  added, 66 removed and 29,092 nets rerouted. Own checks 7 of 7.
-- `pcd_top_x32`: the same route took 53 min (31.2 GB), and its sign-off
-  failed `electrical` on 7 pins over the 320 ps slew limit (a new flop's
-  output at 347.4 ps, and the address bit that the new read decode joined at
-  322.5 ps at FF) besides `record` and the nets-rerouted goal (then 1,000; 35,694 rerouted).
-  Everything else passed there: setup +12.2 ps at SS, hold +11.4 ps at FF,
-  SRAM input hold +14.9 ps (estimate), own checks 7 of 7. The edit now repairs those
-  nets with margin (194 cells added by the edit alone); that edit has not been
-  routed.
-- Open: the route and sign-off of the edit as it now stands, on both levels,
-  through `make signoff` in a clean clone with `--record`; the bounds on nets
-  rerouted are now 32,000 and 39,000 (see the weaknesses).
-  Release 2.2's views and release wait for it.
+- `make signoff` in a fresh clone of commit ef82fb1, with the ECO stage fixes
+  of commits 81bcf30 and 705801d pulled in before the stages that they change
+  ran again (the base stages don't read them and did not run again), built
+  both levels and both ECO levels in 202 minutes with a peak of 35.6 GB in
+  use. Every sign-off passed:
+
+| level | sign-off (`--record`) | own checks | setup SS / hold FF | cells added, removed, moved | nets rerouted (goal) |
+|---|---|---|---|---|---|
+| `pcd_top` | SIGNOFF PASS, 27 passed | 7 passed | +8.3 / +13.2 ps | (base) | (base) |
+| `pcd_top_eco1` | SIGNOFF PASS, 28 passed | 7 passed | +11.5 / +13.3 ps | 144, 66, 0 | 29,418 (at most 32,000) |
+| `pcd_top_x32` | SIGNOFF PASS, 27 passed | 7 passed | +10.5 / +9.8 ps | (base) | (base) |
+| `pcd_top_x32_eco1` | SIGNOFF PASS, 28 passed | 7 passed | +14.0 / +10.9 ps | 194, 81, 0 | 34,804 (at most 39,000) |
+
+- The base levels' recorded figures came out equal to release 2.1's, and the
+  ECO levels' rows are now in `runs/signoff.csv`. `make signoff` itself
+  exited with 2 in that run, because `pcd_top`'s first ECO attempt stopped
+  before the second fix was in and the driver then built the ECO again for its
+  sign-off; the driver now ends a level at a failed ECO. No `make signoff` has
+  run without a break at one commit with the ECO stages as they now stand.
+- Not run on the ECO levels: `signoff run --release`, the views and their
+  read-back, and the SRAM input hold estimate. Release 2.2's views and release
+  wait for them.
 
 | command | what it does |
 |---|---|
@@ -217,7 +213,7 @@ release 2.1's final layout is in
 | command | what it does |
 |---|---|
 | `make test` | the CI steps: for `pcd_top`, `signoff` on lock, design, bench, coverage and mutants and the model, four-state and gather latency checks, in the background; the flow through global placement with its constraint checks; detailed placement; then `signoff --early`, the floorplan check and the SLVT swap side by side. For `pcd_top_x32`, in the background: `scripts/make_top_x32.py --check`, `signoff` on lock, design, bench and mutants, the four-state and gather latency checks, the flow through global placement with its constraint checks, and `signoff --early` on that database, the first with the scan chains stitched |
-| `make` or `make signoff` | for `pcd_top` and `pcd_top_x32` side by side (7 and 8 threads; each detailed route at 12 threads alone behind a lock, whose shared side the sign-offs hold, two at most together at 8 threads), the whole flow from a clean checkout to the GDS, then `signoff run signoff/LEVEL.toml --record` with the project's own checks beside it, and then ECO 1 on that layout and its own sign-off (section *ECO 1*); logs and a memory trace in `build/signoff-run/`; `make signoff-level PCD_LEVEL=LEVEL` does one level's base layout |
+| `make` or `make signoff` | for `pcd_top` and `pcd_top_x32` side by side (7 and 8 threads; each detailed route at 12 threads alone behind a lock, whose shared side the sign-offs hold, two at most together at 8 threads), the whole flow from a clean checkout to the GDS, then `signoff run signoff/LEVEL.toml --record` with the project's own checks beside it, and then ECO 1 on that layout and its own sign-off (section *ECO 1*), a level whose ECO layout fails ending there; logs and a memory trace in `build/signoff-run/`; `make signoff-level PCD_LEVEL=LEVEL` does one level's base layout |
 | `make views` | the hand-off views in `build/views/` (`build/pcd_top_x32/views/` for the derivative), each named after its level: GDS, LEF, Liberty at SS and FF (each written in a session of its own, from the SDC without driving cells), netlist, SPEF, the SDC of each mode and the scan chain order |
 | `make views-readback` | reads the views back: the level's name in every view, LEF outline against the frozen one, pin edges and layers, supply pins, the M1 to M7 obstruction over the whole outline with openings only at the pins, and the Liberty checks and delays of 11 ports against the block's own timing at SS and FF |
 | `make checks` | the project's own checks on the final layout (below) |
@@ -355,11 +351,11 @@ The documents are in `doc/`, with guides beside the testbench and the model:
   `DRT-1231` at scan-enable pins of nets that it had not been given and then
   held at 183 spacing violations on M1 and M2, so ECO 1 routes the whole
   layout again on the kept placement. That rewrites the wires of about half
-  of the nets (29,092 on `pcd_top`, 35,694 on `pcd_top_x32`), against the
-  bound of about 1,000 first set for a patch of this size; the ECO
-  configurations now bound them at 32,000 and 39,000 (run record *ECO 1*,
-  section Second pass). The cause of the incremental route's last
-  violations was not found.
+  of the nets (29,418 on `pcd_top`, 34,804 on `pcd_top_x32` in the sign-off
+  run), against the bound of about 1,000 first set for a patch of this size;
+  the ECO configurations bound them at 32,000 and 39,000 (run record *ECO 1*,
+  sections Second pass and *Sign-off through make signoff*). The cause of the
+  incremental route's last violations was not found.
 - ECO 1's planner matches nets by simulation on random patterns and by their
   support, which is a search and not a proof; the sign-off `equiv` check is
   the proof. Before the support rule it took a net that also read
@@ -372,8 +368,14 @@ The documents are in `doc/`, with guides beside the testbench and the model:
   faults stand in), a wrap at "equal" can't be told from "or more" at the
   ports, and the patched bench finds its cases only in `build/eco1/src`
   unless `PCD_CASES` names another folder. The edit removes the fill cells
-  under its new cells, DECAP cells among them (196 on `pcd_top`, 275 on
-  `pcd_top_x32`).
+  under its new cells, DECAP cells among them (195 on `pcd_top`, 282 on
+  `pcd_top_x32` in the sign-off run).
+- `make signoff` with the ECO stages: its two sign-offs may run together
+  under the shared side of the routing lock, and both write
+  `runs/signoff.csv` with `--record`. Nothing orders those two writes; in the
+  one run so far the file kept every row of all four levels. Two ECO
+  sign-offs with their own checks took the machine to 35.6 GB, and
+  `pcd_top_x32`'s ECO route 33.0 GB alone.
 - At 16 lanes `pcd_top` carries 18.9 frames/s of 4K, not 30; take
   `pcd_top_x32` for 30 (integration guide).
 - `ahb_reset`: the planted acknowledge-toggle fault is caught only by trials
