@@ -361,7 +361,7 @@ attempt  nets routed                          result
                                               ``u_reg_core/counter[6][0]/SE`` (28 min)
 3        691                                  3,716, 409, 281, 185, and 183 from iteration 4
                                               to 7, all metal spacing (69 on M1, 113 on M2,
-                                              1 on M3); stopped by hand after 38 min
+                                              1 on M3); stopped after 38 min
 =======  ===================================  =================================================
 
 Both stops name a scan-enable pin of a net that the edit did not touch, whose
@@ -607,12 +607,25 @@ cells are those that the edit listed.
    ``pcd_top_x32_eco1`` as signed off in this run, marked in the same way
    (187 gates and 7 flops).
 
+A second ``make signoff`` in a fresh clone of commit 849cc5f, whose flow and
+driver equal the current commit's, started at 11:59:35 and was stopped at 13:50:21, during its first ECO
+route, so that the work could land. By then
+it had built both base layouts (done at 12:58:19 and 13:31:31), signed both
+off (SIGNOFF PASS, 27 passed each, own checks 7 of 7, ``runs/signoff.csv``
+unchanged by ``--record``), and run both ECO plans and edits in the way that
+``make signoff`` intends, beside the base sign-offs, with the figures of the
+run above (``pcd_top``: 144 cells added, 66 removed, 195 fill cells removed,
+ECO endpoints +19.1 ps before and +38.4 ps after the repair; ``pcd_top_x32``:
+194, 81, 282, +22.9 ps after the repair). ``pcd_top``'s ECO route had started
+at 13:49:52. A CI run beside it from 12:01 to 12:10 slowed its first stages.
+
 What was not run
 ----------------
 
-No ``make signoff`` has yet run without a break at one commit with the ECO
-stages as they now stand: the run above took its ECO fixes while it ran, and
-``pcd_top``'s ECO went through the driver's second build. The ECO stages'
+No ``make signoff`` has yet run to its end without a break at one commit with
+the ECO stages as they now stand: the first run above took its ECO fixes while
+it ran, and ``pcd_top``'s ECO went through the driver's second build; the
+second was stopped at its first ECO route. The ECO stages'
 results in it come from the flow of commit 705801d, whose ECO stages equal
 those of the current commit, and the base layouts' figures equal release 2.1's.
 ``signoff run --release``, the views of the ECO levels and their read-back

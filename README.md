@@ -115,8 +115,12 @@ What stands now (run record *ECO 1*, section *Sign-off through make signoff*):
   ECO levels' rows are now in `runs/signoff.csv`. `make signoff` itself
   exited with 2 in that run, because `pcd_top`'s first ECO attempt stopped
   before the second fix was in and the driver then built the ECO again for its
-  sign-off; the driver now ends a level at a failed ECO. No `make signoff` has
-  run without a break at one commit with the ECO stages as they now stand.
+  sign-off; the driver now ends a level at a failed ECO. A second
+  `make signoff` in a fresh clone of commit 849cc5f, stopped at its first ECO
+  route so that the work could land, passed both base sign-offs
+  again and ran both ECO edits with the same figures. No `make signoff` has
+  run to its end without a break at one commit with the ECO stages as they
+  now stand.
 - Not run on the ECO levels: `signoff run --release`, the views and their
   read-back, and the SRAM input hold estimate. Release 2.2's views and release
   wait for them.
