@@ -263,7 +263,7 @@ RTL, the flow's ECO and scan scripts and the sign-off command's help on
      - A new flop that takes the request's write data can be stitched onto chain 15 of ``hclk``, which the shift constraints cut from ``core_clk``, or across the falling-arrival order of a ``core_clk`` chain.
      - serious
      - Every new flop joins a ``core_clk`` chain (0 to 14) between two flops whose clock arrivals bracket its own, never between a synchronizer's two stages, and hold under the margin gets a buffer before routing.
-     - Own scan shift check through every chain of each ECO level's netlist (16 chains, 8,241 and 9,101 flops on the second-pass layouts and on the signed-off ECO levels), and sign-off ``crossings`` (passed on both, in both runs); the chain, neighbours and arrivals of each new flop are listed in run record *ECO 1*.
+     - Own scan shift check through every chain of each ECO level's netlist (16 chains, 8,241 and 9,101 flops on the second-pass layouts and on the signed-off ECO levels), and sign-off ``crossings`` (passed on both, in every run); the chain, neighbours and arrivals of each new flop are listed in run record *ECO 1*.
    * - E5
      - A stripe whose first beat waits when ``CTRL.EN`` is cleared is dropped, and every later stripe number is off by one.
      - serious
@@ -276,6 +276,6 @@ bench writes 2 inside stripe 5 under a count of 7); that a ``FRAME_STRIPES``
 write and a stripe opening in one cycle need a stated outcome (the interface
 guide gives both orders, and the bench accepts only those); and that the ECO's
 route and sign-offs leave little room in the 6-hour bound of ``make signoff``.
-The first ``make signoff`` that built and signed off both levels and both ECO
-levels took 202 minutes (run record *ECO 1*, section *Sign-off through make
+The ``make signoff`` at commit fa713e4 that signed off both levels and both
+ECO levels took 202 minutes (run record *ECO 1*, section *Sign-off through make
 signoff*).

@@ -7,9 +7,9 @@ record covers its first trials on the final databases of release 2.1, made in
 the clone of the closing pass (commit af3a2be, whose flow and RTL are those of
 release 2.1) with the ECO's scripts of commit b7fd4af and the changes that
 followed, run stage by stage by hand; nothing in those trials is signed off.
-Its last section, *Sign-off through make signoff*, covers the first
-``make signoff`` in a clean clone that built both base levels and both ECO
-levels, each of which passed its sign-off.
+Its last section, *Sign-off through make signoff*, covers the ``make signoff``
+runs in clean clones that built both base levels and both ECO levels; the one
+at commit fa713e4 ran without a break, exited with 0 and signed off all four.
 
 The patch and its bench
 -----------------------
@@ -474,6 +474,16 @@ Neither edit has been routed or signed off.
 Sign-off through make signoff
 -----------------------------
 
+Three ``make signoff`` runs built the ECO levels through ``make``, each in a
+fresh clone on this machine, with both levels side by side (``pcd_top`` at 7
+threads, ``pcd_top_x32`` at 8, detailed routes at 12 threads one at a time,
+sign-offs two at most at 8 threads under the shared side of the routing lock).
+The third, at commit fa713e4, is the one that signs the ECO levels off; the
+first two are kept here for the faults that they found.
+
+First run, at commit ef82fb1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 ``make signoff`` ran in a fresh clone of commit ef82fb1 from 08:36:34 UTC,
 both levels side by side (``pcd_top`` at 7 threads, ``pcd_top_x32`` at 8,
 detailed routes at 12 threads one at a time, sign-offs two at most at 8
@@ -607,8 +617,11 @@ cells are those that the edit listed.
    ``pcd_top_x32_eco1`` as signed off in this run, marked in the same way
    (187 gates and 7 flops).
 
+Second run, at commit 849cc5f, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 A second ``make signoff`` in a fresh clone of commit 849cc5f, whose flow and
-driver equal the current commit's, started at 11:59:35 and was stopped at 13:50:21, during its first ECO
+driver equal those of commit fa713e4, started at 11:59:35 and was stopped at 13:50:21, during its first ECO
 route, so that the work could land. By then
 it had built both base layouts (done at 12:58:19 and 13:31:31), signed both
 off (SIGNOFF PASS, 27 passed each, own checks 7 of 7, ``runs/signoff.csv``
@@ -619,15 +632,75 @@ ECO endpoints +19.1 ps before and +38.4 ps after the repair; ``pcd_top_x32``:
 194, 81, 282, +22.9 ps after the repair). ``pcd_top``'s ECO route had started
 at 13:49:52. A CI run beside it from 12:01 to 12:10 slowed its first stages.
 
+Run at commit fa713e4, without a break
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of commit fa713e4 (``git clone`` of the
+repository, a new ``build/``, nothing pulled in while it ran and nothing else
+on the machine) from 14:15:16 to 17:37:44 UTC, in 202 minutes. The driver's
+summary::
+
+    === signoff: pcd_top ended at 17:30:52
+    SIGNOFF PASS pcd_top: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    checks: pcd_top: 7 passed, 0 failed
+    SIGNOFF PASS pcd_top_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    checks: pcd_top eco1: 7 passed, 0 failed
+    === signoff: pcd_top_x32 ended at 17:37:44
+    SIGNOFF PASS pcd_top_x32: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    checks: pcd_top_x32: 7 passed, 0 failed
+    SIGNOFF PASS pcd_top_x32_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    checks: pcd_top_x32 eco1: 7 passed, 0 failed
+    signoff: every level and ECO in 202 min, peak memory in use 32749 MiB
+    signoff: no level failed
+
+The driver ends with status 0 after its last line, and ``make`` printed no
+error, so ``make signoff`` exited with 0; the status itself was not printed,
+because the run was started in the background with its output sent to a file.
+Every sign-off ran with ``--record``, and ``git status`` in the clone showed
+``runs/signoff.csv`` unchanged after the run: the recorded figures of all four
+levels equal the rows committed from the first run (section *First run, at
+commit ef82fb1*, whose tables hold for this run too). ``lock`` was not
+applicable because the clone had no lock beside it.
+
+The layouts are those of the first run: each level's final netlist and DEF
+(with the DEF's comment and date lines left out) equal the first run's byte
+for byte, and the GDS files differ only in the date fields of their library
+and structure header records (compared record by record). ``make eco1-image``
+in the clone drew the two ECO pictures of the first run byte for byte, so the
+figures above show this run's layouts too. The ECO stages printed the first
+run's figures: the edits added 144 and 194 cells and removed 66 and 81
+cells of the old logic and 195 and 282 fill cells, the Vt-swap ECO swapped nothing on ``pcd_top`` (setup
++11.5 ps, hold +13.3 ps) and 44 cells on ``pcd_top_x32``, and the sign-offs
+read 29,418 and 34,804 nets rerouted, 0 cells moved.
+
+Times, from the driver's lines and the flow's logs (session times and peaks of
+the detailed routes as the flow's ``Elapsed time`` and ``Peak memory`` lines
+give them):
+
+=================================================  ==========================  ==========================
+step                                               ``pcd_top``                 ``pcd_top_x32``
+=================================================  ==========================  ==========================
+ECO synthesis (beside the base flow)               14:15:16 to 14:16:54        14:15:16 to 14:17:11
+base detailed route (12 threads), peak             14:40:30, 28.8 min,         15:09:16, 32.5 min,
+                                                   26.4 GB                     30.5 GB
+base layout done                                   15:15:43                    15:48:10
+base sign-off (own checks beside it)               15:41:46 to 16:00:22        15:48:10 to 16:06:37
+ECO plan and edit                                  15:15:43 to 15:18:32        15:48:10 to 15:52:34
+wait for the routing lock                          15:18:32 to 16:06:44        15:52:34 to 16:36:38
+ECO detailed route (12 threads), peak              29.9 min, 27.8 GB           33.8 min, 32.3 GB
+Vt-swap ECO, fill, final report, GDS               16:36:38 to 16:42:45        17:10:27 to 17:17:14
+ECO sign-off (own checks beside it)                17:10:27 to 17:30:45        17:17:14 to 17:37:34
+=================================================  ==========================  ==========================
+
+``pcd_top``'s base sign-off waited from 15:15:44 for ``pcd_top_x32``'s base
+route to end, and its ECO sign-off from 16:42:45 for ``pcd_top_x32``'s ECO
+route. Memory in use (``build/signoff-run/memory.csv``, every 20 s) peaked at
+32,749 MiB at 17:23:57, with both ECO sign-offs and their own checks running
+together.
+
 What was not run
 ----------------
 
-No ``make signoff`` has yet run to its end without a break at one commit with
-the ECO stages as they now stand: the first run above took its ECO fixes while
-it ran, and ``pcd_top``'s ECO went through the driver's second build; the
-second was stopped at its first ECO route. The ECO stages'
-results in it come from the flow of commit 705801d, whose ECO stages equal
-those of the current commit, and the base layouts' figures equal release 2.1's.
-``signoff run --release``, the views of the ECO levels and their read-back
-have not run. The incremental route's 183 spacing violations were not
-located.
+``signoff run --release``, the views of the ECO levels and their read-back,
+and the SRAM input hold estimate (``flow/sram_timing.tcl``) have not run on the
+ECO levels. The incremental route's 183 spacing violations were not located.

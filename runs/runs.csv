@@ -95,3 +95,11 @@ make-signoff-eco1,pcd_top ECO 1 (same run; ECO stages of 705801d),signoff run si
 make-signoff-eco1,pcd_top_x32 (clean clone of ef82fb1; base stages unchanged since af3a2be),signoff run signoff/pcd_top_x32.toml --record (8 threads): PASS,0.0105,not read,0.0098,0,0,9389.49
 make-signoff-eco1,pcd_top_x32 ECO 1 (same run; ECO stages of 705801d),ECO full re-route on the kept placement (12 threads; 33.1 min; 33.0 GB),not read,not read,not read,0,0 router markers,
 make-signoff-eco1,pcd_top_x32 ECO 1 (same run; ECO stages of 705801d),signoff run signoff/pcd_top_x32_eco1.toml --record (8 threads): PASS,0.0140,not read,0.0109,0,0,9401.33
+make-signoff-fa713e4,pcd_top (clean clone of fa713e4; one make signoff without a break; exited 0),detailed route (12 threads; 28.8 min; 26.4 GB),not read,not read,not read,0,0 router markers,
+make-signoff-fa713e4,pcd_top (clean clone of fa713e4; one make signoff without a break; exited 0),signoff run signoff/pcd_top.toml --record (8 threads): PASS; own checks 7 of 7,0.0083,not read,0.0132,0,0,7984.07
+make-signoff-fa713e4,pcd_top ECO 1 (same run),ECO full re-route on the kept placement (12 threads; 29.9 min; 27.8 GB),not read,not read,not read,0,0 router markers,
+make-signoff-fa713e4,pcd_top ECO 1 (same run),signoff run signoff/pcd_top_eco1.toml --record (8 threads): PASS; own checks 7 of 7,0.0115,not read,0.0133,0,0,7994.05
+make-signoff-fa713e4,pcd_top_x32 (same run),detailed route (12 threads; 32.5 min; 30.5 GB),not read,not read,not read,0,0 router markers,
+make-signoff-fa713e4,pcd_top_x32 (same run),signoff run signoff/pcd_top_x32.toml --record (8 threads): PASS; own checks 7 of 7,0.0105,not read,0.0098,0,0,9389.49
+make-signoff-fa713e4,pcd_top_x32 ECO 1 (same run),ECO full re-route on the kept placement (12 threads; 33.8 min; 32.3 GB),not read,not read,not read,0,0 router markers,
+make-signoff-fa713e4,pcd_top_x32 ECO 1 (same run),signoff run signoff/pcd_top_x32_eco1.toml --record (8 threads): PASS; own checks 7 of 7,0.0140,not read,0.0109,0,0,9401.33

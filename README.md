@@ -14,9 +14,9 @@ both macros are released as release 2.1 from one `make signoff` in a clean
 clone at one commit, with every own check passing on both levels and the
 ECO's setup and hold margins met (section *Release 2.1*, run record *Closing
 pass of both levels*). ECO 1, which numbers stripes within the frame through a
-new `FRAME_STRIPES` register, passed its sign-off on both levels in a
-`make signoff` that took two fixes of its ECO stages while it ran; it is not
-released (section *ECO 1*).
+new `FRAME_STRIPES` register, is signed off on both levels: one `make signoff`
+in a clean clone of commit fa713e4 built and signed off both levels and both
+ECO levels and exited with 0. It is not released (section *ECO 1*).
 
 ![pcd_top, final layout of release 2.1: banks, standard cells by unit group, pins](runs/pcd_top_final.png)
 
@@ -98,11 +98,12 @@ What stands now (run record *ECO 1*, section *Sign-off through make signoff*):
   `bench`, coverage (99.41%/98.58% and 99.75%/99.29%) and mutants (29 of 30,
   20 of 20 on both), and the patched bench fails on the unpatched RTL. CI runs
   `lock`, `design` and `bench` of both.
-- `make signoff` in a fresh clone of commit ef82fb1, with the ECO stage fixes
-  of commits 81bcf30 and 705801d pulled in before the stages that they change
-  ran again (the base stages don't read them and did not run again), built
-  both levels and both ECO levels in 202 minutes with a peak of 35.6 GB in
-  use. Every sign-off passed:
+- `make signoff` in a fresh clone of commit fa713e4, run without a break,
+  built both levels and both ECO levels from the clean checkout to the GDS in
+  202 minutes with a peak of 32.7 GB in use, and exited with 0 (`make`
+  printed no error after the driver's last line, "no level failed"; the
+  status itself was not printed, since the output went to a file). Every
+  sign-off passed:
 
 | level | sign-off (`--record`) | own checks | setup SS / hold FF | cells added, removed, moved | nets rerouted (goal) |
 |---|---|---|---|---|---|
@@ -111,16 +112,8 @@ What stands now (run record *ECO 1*, section *Sign-off through make signoff*):
 | `pcd_top_x32` | SIGNOFF PASS, 27 passed | 7 passed | +10.5 / +9.8 ps | (base) | (base) |
 | `pcd_top_x32_eco1` | SIGNOFF PASS, 28 passed | 7 passed | +14.0 / +10.9 ps | 194, 81, 0 | 34,804 (at most 39,000) |
 
-- The base levels' recorded figures came out equal to release 2.1's, and the
-  ECO levels' rows are now in `runs/signoff.csv`. `make signoff` itself
-  exited with 2 in that run, because `pcd_top`'s first ECO attempt stopped
-  before the second fix was in and the driver then built the ECO again for its
-  sign-off; the driver now ends a level at a failed ECO. A second
-  `make signoff` in a fresh clone of commit 849cc5f, stopped at its first ECO
-  route so that the work could land, passed both base sign-offs
-  again and ran both ECO edits with the same figures. No `make signoff` has
-  run to its end without a break at one commit with the ECO stages as they
-  now stand.
+- The rows of all four levels in `runs/signoff.csv` came out unchanged by
+  this run's `--record`; the base levels' figures equal release 2.1's.
 - Not run on the ECO levels: `signoff run --release`, the views and their
   read-back, and the SRAM input hold estimate. Release 2.2's views and release
   wait for them.
@@ -377,9 +370,9 @@ The documents are in `doc/`, with guides beside the testbench and the model:
 - `make signoff` with the ECO stages: its two sign-offs may run together
   under the shared side of the routing lock, and both write
   `runs/signoff.csv` with `--record`. Nothing orders those two writes; in the
-  one run so far the file kept every row of all four levels. Two ECO
-  sign-offs with their own checks took the machine to 35.6 GB, and
-  `pcd_top_x32`'s ECO route 33.0 GB alone.
+  sign-off run at fa713e4 the file kept every row of all four levels. Two ECO
+  sign-offs with their own checks took the machine to 32.7 GB in that run,
+  and `pcd_top_x32`'s ECO route 32.3 GB alone, of the machine's 48 GB.
 - At 16 lanes `pcd_top` carries 18.9 frames/s of 4K, not 30; take
   `pcd_top_x32` for 30 (integration guide).
 - `ahb_reset`: the planted acknowledge-toggle fault is caught only by trials
